@@ -23,7 +23,8 @@ top_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
 top_SDC ?= constraints/nfc_top.sdc
 top_MACROS := fakeram7_64x256
 
-FLOW_HOOKS := flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/check_supply.tcl flow/common/place_repair.tcl
+FLOW_HOOKS := flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/check_supply.tcl flow/common/place_repair.tcl \
+  flow/common/clock_tree_prepare.tcl flow/common/clock_tree_finish.tcl
 FLOW_SCRIPTS = flow/$(1)/config.mk $(filter-out %/groute_early.tcl,$(sort $(wildcard flow/$(1)/*.tcl))) $(FLOW_HOOKS)
 TOOL_FILES := tools/tools.mk tools/synth.tcl $(sort $(wildcard tools/*.tcl tools/*.sh))
 
@@ -66,26 +67,38 @@ $$($(1)_DIR)/groute.def: $$($(1)_DIR)/place.def flow/$(1)/groute_early.tcl
 	cp $$($(1)_DIR)/groute/groute.def $$@
 	$$(call run_viewer,$$(or $$(wildcard flow/$(1)/congestion_image.tcl),flow/common/congestion_image.tcl),$$($(1)_DIR)/groute,DEF_FILE=$$@ PLATFORM_DIR=$$(PLATFORM_DIR) LEFS="$$(KIT_LEFS) $$(foreach m,$$($(1)_MACROS),$$(ASAP7_LEF)/$$(m).lef) $$($(1)_VIEW_LEFS)")
 
-$$($(1)_DIR)/cts.done: $$($(1)_DIR)/place.def
+$$($(1)_DIR)/cts.stamp: $$($(1)_DIR)/place.def FORCE
+	@$$(STAMP) $$@ -- $$($(1)_DIR)/place.def $$(call FLOW_SCRIPTS,$(1)) $$($(1)_LAYOUT_INPUTS) $$(TOOL_FILES)
+
+$$($(1)_DIR)/cts.def: $$($(1)_DIR)/cts.stamp
 	$$(call run_layout,flow/$(1)/config.mk,$$($(1)_ORFS),$$($(1)_LAYOUT_ARGS) do-cts)
-	touch $$@
+	$$(call run_layout,flow/$(1)/config.mk,$$($(1)_ORFS),$$($(1)_LAYOUT_ARGS) 4_cts.odb.def)
+	cp $$($(1)_RESULTS)/4_cts.odb.def $$@
 
-$$($(1)_DIR)/route.done: $$($(1)_DIR)/cts.done
+$$($(1)_DIR)/route.stamp: $$($(1)_DIR)/cts.def FORCE
+	@$$(STAMP) $$@ -- $$($(1)_DIR)/cts.def $$(call FLOW_SCRIPTS,$(1)) $$($(1)_LAYOUT_INPUTS) $$(TOOL_FILES)
+
+$$($(1)_DIR)/route.def: $$($(1)_DIR)/route.stamp
 	$$(call run_layout,flow/$(1)/config.mk,$$($(1)_ORFS),$$($(1)_LAYOUT_ARGS) do-route)
-	touch $$@
+	$$(call run_layout,flow/$(1)/config.mk,$$($(1)_ORFS),$$($(1)_LAYOUT_ARGS) 5_route.odb.def)
+	cp $$($(1)_RESULTS)/5_route.odb.def $$@
 
-$$($(1)_DIR)/final.done: $$($(1)_DIR)/route.done
-	$$(call run_layout,flow/$(1)/config.mk,$$($(1)_ORFS),$$($(1)_LAYOUT_ARGS) do-finish)
-	touch $$@
+$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/route.def FORCE
+	@$$(STAMP) $$@ -- $$($(1)_DIR)/route.def $$(call FLOW_SCRIPTS,$(1)) $$($(1)_LAYOUT_INPUTS) $$(TOOL_FILES)
+
+$$($(1)_DIR)/final.def: $$($(1)_DIR)/final.stamp
+	$$(call run_layout,flow/$(1)/config.mk,$$($(1)_ORFS),$$($(1)_LAYOUT_ARGS) do-finish do-gds)
+	for kind in gds v sdc spef; do cp $$($(1)_RESULTS)/6_final.$$$$kind $$($(1)_DIR)/final.$$$$kind || exit 1; done
+	cp $$($(1)_RESULTS)/6_final.def $$@
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) groute-$(1) cts-$(1) route-$(1) final-$(1)
 synth-$(1): $$($(1)_NETLIST)
 floorplan-$(1): $$($(1)_DIR)/floorplan.def
 place-$(1): $$($(1)_DIR)/place.def
 groute-$(1): $$($(1)_DIR)/groute.def
-cts-$(1): $$($(1)_DIR)/cts.done
-route-$(1): $$($(1)_DIR)/route.done
-final-$(1): $$($(1)_DIR)/final.done
+cts-$(1): $$($(1)_DIR)/cts.def
+route-$(1): $$($(1)_DIR)/route.def
+final-$(1): $$($(1)_DIR)/final.def
 endef
 
 # bank die: its width follows the synthesized netlist, so that the floorplan starts at its utilization
@@ -105,20 +118,25 @@ $(bank_DIE): $(bank_DIR)/die.stamp
 	  DIE=$@ LEFS="$(KIT_LEFS) $(foreach m,$(bank_MACROS),$(ASAP7_LEF)/$(m).lef)")
 
 # bank abstract
-# The views are written from the placed bank, with ideal clocks and placement parasitics, so they are
-# early views that the routed bank's replace. They follow the placed database by content and never
-# start the bank's flow. Each corner is written in a session of its own.
+# The views come from the routed bank, timed on its extracted wires, unless BANK_VIEW_STAGE=place asks for
+# early ones from the placed bank (ideal clocks and placement estimates), with which the top can start.
+# They follow the bank's database by content. Each corner is written in a session of its own.
+BANK_VIEW_STAGE ?= final
 BANK_VIEWS := $(bank_DIR)/views
 BANK_LEF := $(BANK_VIEWS)/nfc_bank.lef
 BANK_LIB := $(BANK_VIEWS)/nfc_bank_slow.lib
+BANK_FAST_LIB := $(BANK_VIEWS)/nfc_bank_fast.lib
 BANK_VIEW_FILES := $(BANK_LEF) $(foreach corner,slow typical fast,$(BANK_VIEWS)/nfc_bank_$(corner).lib)
+BANK_VIEW_DB = $(bank_RESULTS)/$(if $(filter place,$(BANK_VIEW_STAGE)),3_place,6_final).odb
+BANK_VIEW_INPUT = $(bank_DIR)/$(if $(filter place,$(BANK_VIEW_STAGE)),place,final).def
 view_libs = $(foreach vt,LVT RVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_*.lib*)))))
-bank_view_args = BANK_DB=$(bank_RESULTS)/3_place.odb BANK_SDC=$(CURDIR)/$(bank_SDC) SDC_NO_DRIVERS=1 \
+bank_view_args = BANK_DB=$(BANK_VIEW_DB) BANK_SDC=$(CURDIR)/$(bank_SDC) SDC_NO_DRIVERS=1 \
+  $(if $(filter place,$(BANK_VIEW_STAGE)),,BANK_SPEF=$(bank_DIR)/final.spef) \
   PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$(1) VIEW_LIB=$(BANK_VIEWS)/nfc_bank_$(1).lib \
   LIBS="$(call view_libs,$(2)) $(foreach m,$(bank_MACROS),$(ASAP7_LIB)/$(m).lib)"
 
-$(bank_DIR)/abstract.stamp: FORCE
-	@$(STAMP) $@ -- $(bank_RESULTS)/3_place.odb $(bank_SDC) flow/top/bank_abstract.tcl $(TOOL_FILES)
+$(bank_DIR)/abstract.stamp: $(BANK_VIEW_INPUT) FORCE
+	@$(STAMP) $@ stage=$(BANK_VIEW_STAGE) -- $(BANK_VIEW_INPUT) $(bank_SDC) flow/top/bank_abstract.tcl $(TOOL_FILES)
 
 $(BANK_VIEW_FILES) &: $(bank_DIR)/abstract.stamp
 	rm -rf $(BANK_VIEWS)
@@ -134,7 +152,7 @@ abstract-bank: $(BANK_VIEW_FILES)
 top_GEOMETRY := $(BUILD)/top/geometry.mk
 top_BUMP_MAP := $(BUILD)/top/bump_map.csv
 top_setting = $(shell sed -n 's/^export $(1) = //p' $(top_GEOMETRY))
-top_LAYOUT_INPUTS := $(top_GEOMETRY) $(top_BUMP_MAP) $(BANK_LEF) $(BANK_LIB)
+top_LAYOUT_INPUTS := $(top_GEOMETRY) $(top_BUMP_MAP) $(BANK_LEF) $(BANK_LIB) $(BANK_FAST_LIB)
 top_VIEW_LEFS := $(BANK_LEF)
 
 $(top_GEOMETRY): $(BANK_LEF) flow/top/die.tcl
@@ -146,7 +164,7 @@ $(top_BUMP_MAP): $(top_GEOMETRY) scripts/bump_map.py
 
 $(eval $(call level_rules,top))
 
-top_LAYOUT_ARGS += BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BUMP_MAP=$(top_BUMP_MAP) \
+top_LAYOUT_ARGS += BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) BANK_GDS=$(bank_DIR)/final.gds BUMP_MAP=$(top_BUMP_MAP) \
   DIE_AREA="$(call top_setting,DIE_AREA)" CORE_AREA="$(call top_setting,CORE_AREA)"
 
 # the top sees each bank as its hardened block

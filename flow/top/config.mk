@@ -13,6 +13,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK_LIB
 export ADDITIONAL_GDS = $(BANK_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
+# timing: the slow corner for setup, the fast one for hold, the macros' typical views and the bank's own
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK_FAST_LIB)
+export HOLD_SLACK_MARGIN = 10
+
 # floorplan
 # DIE_AREA and CORE_AREA come from the make command line, measured from the bank's abstract by die.tcl.
 export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/top/macros.tcl
@@ -35,10 +41,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/common/place_repair.tcl
 
-# clock tree
-export TOP_SDC := $(SDC_FILE)
+# clock tree from the southwest corner
+# The banks' views carry their own insertion delay, against which the tree is balanced.
+export LEVEL_SDC := $(SDC_FILE)
+export PRE_CTS_TCL = $(DESIGN_HOME)/common/clock_tree_prepare.tcl
+export CTS_ARGS = -max_skew 30 -max_slew 70 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(DESIGN_HOME)/top/post_cts.tcl
+export POST_CTS_TCL = $(DESIGN_HOME)/common/clock_tree_finish.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -1,5 +1,0 @@
-# port budgets count from the built tree, so the constraints are read again before repair
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-repair_timing_helper
-detailed_placement
