@@ -91,3 +91,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no clock gate or other test-only logic, so test_mode is read by nothing; it stays on the port list so that the top drives every bank's test controls alike"

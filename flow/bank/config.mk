@@ -36,6 +36,7 @@ export GND_NETS_VOLTAGES = VSS 0.0
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/bank/routing_room.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/common/place_repair.tcl
 

@@ -90,18 +90,3 @@ foreach tag $tags {
   incr index
 }
 
-# routing room beside the middle data macros
-# Only M6 runs east to west over a data macro, so the fill and read buses between the two pin channels also
-# need the M2 and M4 tracks beside ways 1 and 2. Logic placed there added about 670 crossing nets
-# (bank-place-02), so the strips are kept free of logic. The blockage is soft because the row's tap cells
-# stand in it.
-set way1 [lindex $data 1]
-set way2 [lindex $data 2]
-set strip_west [[$way1 getBBox] xMin]
-set strip_east [[$way2 getBBox] xMax]
-set macro_south [[$way1 getBBox] yMin]
-set macro_north [[$way1 getBBox] yMax]
-foreach {south north} [list [$core yMin] $macro_south $macro_north [$core yMax]] {
-  set blockage [odb::dbBlockage_create $block $strip_west $south $strip_east $north]
-  $blockage setSoft
-}
