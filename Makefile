@@ -164,6 +164,18 @@ $(top_BUMP_MAP): $(top_GEOMETRY) scripts/bump_map.py
 
 $(eval $(call level_rules,top))
 
+# The bump map and its feed points are committed, since sign-off reads the points from its configuration
+# and integration takes the map; this target writes them again from the die, and signoff-sources-check
+# fails when the committed copies are stale.
+.PHONY: signoff-sources signoff-sources-check
+signoff-sources: $(top_BUMP_MAP)
+	cp $(top_BUMP_MAP) doc/bump_map.csv
+	cp $(BUILD)/top/power_sources.toml signoff/nfc_top.sources.toml
+
+signoff-sources-check: $(top_BUMP_MAP)
+	cmp $(top_BUMP_MAP) doc/bump_map.csv
+	cmp $(BUILD)/top/power_sources.toml signoff/nfc_top.sources.toml
+
 top_LAYOUT_ARGS += BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) BANK_GDS=$(bank_DIR)/final.gds BUMP_MAP=$(top_BUMP_MAP) \
   DIE_AREA="$(call top_setting,DIE_AREA)" CORE_AREA="$(call top_setting,CORE_AREA)"
 
@@ -222,3 +234,6 @@ doc/bank_place.png: $(bank_DIR)/place.def flow/common/layout_image.tcl
 
 doc/top_place.png: $(top_DIR)/place.def flow/common/layout_image.tcl
 	$(call run_viewer,flow/common/layout_image.tcl,$(top_DIR),DEF_FILE=$< WIDTH=1000 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(top_MACROS),$(ASAP7_LEF)/$(m).lef) $(BANK_LEF)")
+
+# physical checks of the routed levels
+include mk/checks.mk
