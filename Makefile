@@ -5,6 +5,7 @@ STAMP = $(PYTHON) scripts/stamp.py
 
 include tools/tools.mk
 -include mk/model.mk
+include tools/netsim.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE
