@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--remove-output", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--budget", type=int, default=3600)
     options = parser.parse_args()
 
@@ -55,6 +56,7 @@ def main():
         f"constants: {{{constants}}}",
         "ignored_cells: ['TAPCELL*']",
         "hints: ['in/stages']",
+        f"threads: {options.threads}",
         f"budget_wall_s: {options.budget}",
         "report_json: report.json",
         "log_file: eqcheck.log",

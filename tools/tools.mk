@@ -55,17 +55,5 @@ define run_viewer
 	cd $(2) && $(3) QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD_GUI) -no_init -no_splash -gui $(CURDIR)/$(1) > $(2)/$(notdir $(basename $(1))).log 2>&1
 endef
 
-# equivalence of a netlist with scan against the RTL: $(1) top, $(2) work folder, $(3) rtl files,
-# $(4) netlist, $(5) macro libraries, $(6) stages of the synthesis run
-EQUIVALENCE_LIBS = $(SYNTH_STD_LIBS) $(5)
-define run_equivalence
-	rm -rf $(2)
-	mkdir -p $(2)/in
-	$(GATESYN) ref --top $(1) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1
-	$(PYTHON) tools/eqcheck_job.py --folder $(2) --top $(1) --netlist $(4) --reference ref.v --stages $(6) \
-	  $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-output scan_out --constant scan_en=0 --clock clk \
-	  --budget $(EQUIVALENCE_BUDGET)
-	cd -P $(2) && { timeout $$(( $(EQUIVALENCE_BUDGET) + 300 )) $(EQCHECK) --config job.yaml; echo $$? > exit_code; }
-endef
-EQUIVALENCE_BUDGET ?= 3600
+# equivalence, in a file of its own so that a change to the proof does not rerun the flow
+include tools/equivalence.mk
