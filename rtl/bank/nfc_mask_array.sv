@@ -97,7 +97,7 @@ module nfc_mask_array #(
   logic [3:0] delayed_valid_any;
   logic [3:0] read_quarter_valid;
 
-  assign read_quarter_valid = quarter_valid[read_row_r];
+  assign read_quarter_valid = quarter_padded[read_row_r];
 
   for (genvar q = 0; q < 4; q++) begin : g_macro
     // one delayed write per macro, always written ahead of new ones
