@@ -48,7 +48,7 @@ switch $mode {
 
 # isolation asserted
 if {$mode eq "iso"} {
-  foreach register {u_pwr.iso u_pwr.hold} {
+  foreach register {u_pwr.iso u_pwr.hold u_pwr.link_iso u_pwr.link_hold} {
     set cells [get_cells $register*]
     if {![llength $cells]} {
       error "nfc_top.sdc: no register matches $register"

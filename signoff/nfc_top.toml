@@ -1,4 +1,4 @@
-include = "signoff/nfc_top.limits.toml"
+include = ["signoff/nfc_top.limits.toml", "signoff/nfc_top.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -71,12 +71,48 @@ name = ["scan_out"]
 output_pct = [0.0, 30.0]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the chains reach the banks' scan inputs only with test_mode at 1, so the functional comparison holds it at 0"
 
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["rt_sleep_req"]
+to = ["u_pwr.u_sleep_sync.first_stage"]
+reason = "the power manager's request is asynchronous to clk and passes a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge"]
+reason = "the APB crossing's level request (pclk) and acknowledge (clk) each pass a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_apb.u_core_reset_seen.first_stage", "u_apb.u_core_reset_seen.second_stage"]
+reason = "the core reset is asserted asynchronously and released through a synchroniser in each domain that sees it"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_apb_reset.first_stage", "u_apb.u_apb_reset.second_stage"]
+reason = "the APB reset is asserted asynchronously and released through a synchroniser in the pclk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_index", "u_apb.hold_wdata", "u_apb.hold_write"]
+to = ["u_apb.scratch", "u_apb.error_flags", "u_apb.bist_run", "u_apb.core_rdata"]
+reason = "address, data and direction are held while the request is high, and the core side loads them only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_rdata"]
+to = ["u_apb.prdata"]
+reason = "read data is held while the acknowledge is high, and the pclk side loads it only on the synchronised acknowledge"

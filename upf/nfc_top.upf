@@ -51,6 +51,29 @@ set_isolation hold_bank_inputs -domain PD_RT \
   -isolation_signal u_iso/hold_pass -isolation_sense low \
   -location parent
 
+# miss and fill clamps and holds
+# The same gates in the east strip take copies of the isolation and hold registers, u_iso/link_clamp_pass
+# and u_iso/link_hold_pass, placed beside them across the die from the column.
+set_isolation clamp_link_outputs -domain PD_RT \
+  -elements {u_bank0/miss_valid u_bank0/miss_addr u_bank0/miss_id u_bank0/fill_credit
+             u_bank1/miss_valid u_bank1/miss_addr u_bank1/miss_id u_bank1/fill_credit
+             u_bank2/miss_valid u_bank2/miss_addr u_bank2/miss_id u_bank2/fill_credit
+             u_bank3/miss_valid u_bank3/miss_addr u_bank3/miss_id u_bank3/fill_credit} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 \
+  -isolation_signal u_iso/link_clamp_pass -isolation_sense low \
+  -location parent
+
+set_isolation hold_link_inputs -domain PD_RT \
+  -elements {u_bank0/miss_ready u_bank0/fill_valid u_bank0/fill_id u_bank0/fill_beat u_bank0/fill_data
+             u_bank1/miss_ready u_bank1/fill_valid u_bank1/fill_id u_bank1/fill_beat u_bank1/fill_data
+             u_bank2/miss_ready u_bank2/fill_valid u_bank2/fill_id u_bank2/fill_beat u_bank2/fill_data
+             u_bank3/miss_ready u_bank3/fill_valid u_bank3/fill_id u_bank3/fill_beat u_bank3/fill_data} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 \
+  -isolation_signal u_iso/link_hold_pass -isolation_sense low \
+  -location parent
+
 # level shifters
 # both domains run at the same voltage
 set_level_shifter no_shift_rt -domain PD_RT -applies_to both -no_shift

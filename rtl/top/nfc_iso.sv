@@ -4,6 +4,8 @@ module nfc_iso (
   input  logic                  test_mode,
   input  logic [3:0]            iso,
   input  logic [3:0]            hold,
+  input  logic [3:0]            link_iso,
+  input  logic [3:0]            link_hold,
   input  logic                  bank_clock_enable,
   input  logic                  bank_reset_n,
 
@@ -75,15 +77,20 @@ module nfc_iso (
 
   logic [3:0] clamp_pass;
   logic [3:0] hold_pass;
+  logic [3:0] link_clamp_pass;
+  logic [3:0] link_hold_pass;
   logic [3:0] credits_given;
   logic [3:0] initial_done;
   logic [3:0] initial_seen;
   logic [3:0] initial_credit;
   logic [3:0] clamped_credit;
 
-  // test_mode opens every clamp and hold so that the scan chains pass
+  // test_mode opens every clamp and hold so that the scan chains pass, and the links of the chains
+  // between top and banks pass only in test mode
   assign clamp_pass = ~iso | {4{test_mode}};
   assign hold_pass = ~hold | {4{test_mode}};
+  assign link_clamp_pass = ~link_iso | {4{test_mode}};
+  assign link_hold_pass = ~link_hold | {4{test_mode}};
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     nfc_clock_gate u_clock_gate (
@@ -182,7 +189,7 @@ module nfc_iso (
       .WIDTH (4)
     ) u_clamp_scan_chain_out (
       .data_in  (raw_scan_out[bank]),
-      .pass     (clamp_pass[bank]),
+      .pass     (test_mode),
       .data_out (scan_chain_out[bank])
     );
 
@@ -190,7 +197,7 @@ module nfc_iso (
       .WIDTH (1)
     ) u_clamp_miss_valid (
       .data_in  (raw_miss_valid[bank]),
-      .pass     (clamp_pass[bank]),
+      .pass     (link_clamp_pass[bank]),
       .data_out (miss_valid[bank])
     );
 
@@ -198,7 +205,7 @@ module nfc_iso (
       .WIDTH (24)
     ) u_clamp_miss_addr (
       .data_in  (raw_miss_addr[bank]),
-      .pass     (clamp_pass[bank]),
+      .pass     (link_clamp_pass[bank]),
       .data_out (miss_addr[bank])
     );
 
@@ -206,7 +213,7 @@ module nfc_iso (
       .WIDTH (6)
     ) u_clamp_miss_id (
       .data_in  (raw_miss_id[bank]),
-      .pass     (clamp_pass[bank]),
+      .pass     (link_clamp_pass[bank]),
       .data_out (miss_id[bank])
     );
 
@@ -214,7 +221,7 @@ module nfc_iso (
       .WIDTH (1)
     ) u_clamp_fill_credit (
       .data_in  (raw_fill_credit[bank]),
-      .pass     (clamp_pass[bank]),
+      .pass     (link_clamp_pass[bank]),
       .data_out (clamped_credit[bank])
     );
 
@@ -291,7 +298,7 @@ module nfc_iso (
       .WIDTH (4)
     ) u_hold_scan_in (
       .data_in  (scan_chain_in[bank]),
-      .pass     (hold_pass[bank]),
+      .pass     (test_mode),
       .data_out (held_scan_in[bank])
     );
 
@@ -299,7 +306,7 @@ module nfc_iso (
       .WIDTH (1)
     ) u_hold_miss_ready (
       .data_in  (miss_ready[bank]),
-      .pass     (hold_pass[bank]),
+      .pass     (link_hold_pass[bank]),
       .data_out (held_miss_ready[bank])
     );
 
@@ -307,7 +314,7 @@ module nfc_iso (
       .WIDTH (1)
     ) u_hold_fill_valid (
       .data_in  (fill_valid[bank]),
-      .pass     (hold_pass[bank]),
+      .pass     (link_hold_pass[bank]),
       .data_out (held_fill_valid[bank])
     );
 
@@ -315,7 +322,7 @@ module nfc_iso (
       .WIDTH (6)
     ) u_hold_fill_id (
       .data_in  (fill_id[bank]),
-      .pass     (hold_pass[bank]),
+      .pass     (link_hold_pass[bank]),
       .data_out (held_fill_id[bank])
     );
 
@@ -323,7 +330,7 @@ module nfc_iso (
       .WIDTH (1)
     ) u_hold_fill_beat (
       .data_in  (fill_beat[bank]),
-      .pass     (hold_pass[bank]),
+      .pass     (link_hold_pass[bank]),
       .data_out (held_fill_beat[bank])
     );
 
@@ -331,7 +338,7 @@ module nfc_iso (
       .WIDTH (256)
     ) u_hold_fill_data (
       .data_in  (fill_data[bank]),
-      .pass     (hold_pass[bank]),
+      .pass     (link_hold_pass[bank]),
       .data_out (held_fill_data[bank])
     );
   end

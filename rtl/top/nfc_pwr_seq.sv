@@ -12,6 +12,8 @@ module nfc_pwr_seq (
   output logic       accept_next,
   output logic [3:0] iso,
   output logic [3:0] hold,
+  output logic [3:0] link_iso,
+  output logic [3:0] link_hold,
   output logic       bank_clock_enable,
   output logic       bank_reset_n,
   output logic       bist_start,
@@ -115,6 +117,8 @@ module nfc_pwr_seq (
       drain_for_bist <= 1'b0;
       iso <= '1;
       hold <= '1;
+      link_iso <= '1;
+      link_hold <= '1;
       bank_reset_n <= 1'b0;
       bank_clock_enable <= !sleep_request;
       rt_sleep_ack <= sleep_request;
@@ -144,6 +148,9 @@ module nfc_pwr_seq (
       // one copy per bank to split the clamp fanout
       iso <= {4{banks_held}};
       hold <= {4{banks_held}};
+      // copies for the miss and fill clamps and holds in the east strip, across the die from the column
+      link_iso <= {4{banks_held}};
+      link_hold <= {4{banks_held}};
       bank_reset_n <= !banks_held;
       bank_clock_enable <= state_next != OFF;
 

@@ -177,6 +177,8 @@ module nfc_top (
   logic       xbar_idle;
   logic [3:0] iso;
   logic [3:0] hold;
+  logic [3:0] link_iso;
+  logic [3:0] link_hold;
   logic       bank_clock_enable;
   logic       bank_reset_n;
   logic       bist_start;
@@ -352,6 +354,8 @@ module nfc_top (
     .accept_next       (accept_next),
     .iso               (iso),
     .hold              (hold),
+    .link_iso          (link_iso),
+    .link_hold         (link_hold),
     .bank_clock_enable (bank_clock_enable),
     .bank_reset_n      (bank_reset_n),
     .bist_start        (bist_start),
@@ -396,6 +400,8 @@ module nfc_top (
     .test_mode         (test_mode),
     .iso               (iso),
     .hold              (hold),
+    .link_iso          (link_iso),
+    .link_hold         (link_hold),
     .bank_clock_enable (bank_clock_enable),
     .bank_reset_n      (bank_reset_n),
     .bank_clk          (bank_clk),
