@@ -10,7 +10,9 @@
     "rtl/common/nfc_sram_64x256.sv",
     "rtl/common/nfc_sync.sv",
     "rtl/bank/nfc_bank.sv",
+    "rtl/bank/nfc_beat_data.sv",
     "rtl/bank/nfc_bank_bist.sv",
+    "rtl/bank/nfc_bist_compare.sv",
     "rtl/bank/nfc_data_array.sv",
     "rtl/bank/nfc_first_set.sv",
     "rtl/bank/nfc_inflight.sv",

@@ -98,12 +98,36 @@ module nfc_bank_bist (
     end
   end
 
+  // one comparator per macro, kept whole by synthesis so that each is placed at its own macro
   logic [11:0] mismatch;
 
   for (genvar m = 0; m < 4; m++) begin : g_compare
-    assign mismatch[m] = compare_tag && (tag_rdata[m/2][m%2] != {46{expected}});
-    assign mismatch[4+m] = compare_valid && (mask_rdata[m] != {64{expected}});
-    assign mismatch[8+m] = compare_valid && (data_rdata[m] != {256{expected}});
+    nfc_bist_compare #(
+      .WIDTH (46)
+    ) u_tag_compare (
+      .enable    (compare_tag),
+      .read_data (tag_rdata[m/2][m%2]),
+      .expected  (expected),
+      .mismatch  (mismatch[m])
+    );
+
+    nfc_bist_compare #(
+      .WIDTH (64)
+    ) u_mask_compare (
+      .enable    (compare_valid),
+      .read_data (mask_rdata[m]),
+      .expected  (expected),
+      .mismatch  (mismatch[4+m])
+    );
+
+    nfc_bist_compare #(
+      .WIDTH (256)
+    ) u_data_compare (
+      .enable    (compare_valid),
+      .read_data (data_rdata[m]),
+      .expected  (expected),
+      .mismatch  (mismatch[8+m])
+    );
   end
 
   always_ff @(posedge clk) begin

@@ -221,15 +221,22 @@ module nfc_return #(
 
   assign pair_select = pair_way;
 
+  // the data half of the beat register is a module of its own, which synthesis keeps whole so that it is
+  // placed with the first read pair
+  nfc_beat_data u_beat_data (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .load      (r1_valid || r2_valid),
+    .pair      (beat_pair),
+    .pair_data (pair_data),
+    .beat_data (beat_data)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_data <= '0;
       beat_mask <= '0;
     end else if (r1_valid) begin
-      beat_data <= pair_data[beat_pair];
       beat_mask <= read_mask & owed_mask;
-    end else if (r2_valid) begin
-      beat_data <= pair_data[beat_pair];
     end
   end
 
