@@ -16,8 +16,9 @@ bank_TOP := nfc_bank
 bank_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
 bank_SDC ?= constraints/nfc_bank.sdc
 bank_MACROS := fakeram7_64x256 fakeram_32x46 fakeregfile_64x64
-# the read pairs must stay whole so that each is placed in its own pin channel
-bank_KEEP := $(if $(wildcard rtl/bank/nfc_read_pair.sv),nfc_read_pair)
+# the read pairs, the beat data register, the data macro wrappers and the BIST comparators stay whole,
+# so that each is placed in the pin channel of its own macros
+bank_KEEP := nfc_read_pair nfc_beat_data nfc_bist_compare nfc_sram_64x256
 
 top_TOP := nfc_top
 top_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -38,7 +39,7 @@ $(1)_NETLIST := $$($(1)_DIR)/synth/$$($(1)_TOP).v
 $(1)_LAYOUT_ARGS = SYNTH_NETLIST_FILES=$$($(1)_NETLIST) SDC_FILE=$(CURDIR)/$$($(1)_SDC) DESIGN_HOME=$(CURDIR)/flow
 
 $$($(1)_DIR)/synth.stamp: FORCE
-	@$$(STAMP) $$@ effort=$$(SYNTH_EFFORT) keep=$$($(1)_KEEP) -- $$($(1)_RTL) $$($(1)_SDC) $$(TOOL_FILES)
+	@$$(STAMP) $$@ effort=$$(SYNTH_EFFORT) $$(foreach module,$$($(1)_KEEP),keep=$$(module)) -- $$($(1)_RTL) $$($(1)_SDC) $$(TOOL_FILES)
 
 $$($(1)_NETLIST): SYNTH_KEEP = $$($(1)_KEEP)
 $$($(1)_NETLIST): $$($(1)_DIR)/synth.stamp
@@ -226,9 +227,29 @@ ci-early: place-bank synth-top
 	$(SIGNOFF) run signoff/nfc_bank.toml --early $(bank_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_bank_early
 	$(SIGNOFF) run signoff/nfc_top.toml --early $(top_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
 
-# pictures for the documents, from the placed layouts
+# sign-off: both levels from the checkout to GDS, the command on each level (the bank first, since the top
+# reads its report), then the project's own checks; one sign-off run at a time
+.PHONY: signoff signoff-bank signoff-top own-checks
+signoff: signoff-bank signoff-top own-checks
+
+signoff-bank: final-bank
+	$(SIGNOFF) run signoff/nfc_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/nfc_bank
+
+signoff-top: final-top | signoff-bank
+	$(SIGNOFF) run signoff/nfc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/nfc_top
+
+own-checks: final-top | signoff-top
+	$(MAKE) -k netsim check-flat-timing check-clock-tree check-utilization check-slvt signoff-sources-check
+
+# pictures for the documents, from the placed and the final layouts
 .PHONY: pictures
-pictures: doc/bank_place.png doc/top_place.png
+pictures: doc/bank_place.png doc/top_place.png doc/bank_layout.png doc/top_layout.png
+
+doc/bank_layout.png: $(bank_DIR)/final.def flow/common/layout_image.tcl
+	$(call run_viewer,flow/common/layout_image.tcl,$(bank_DIR),DEF_FILE=$< WIDTH=1000 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(bank_MACROS),$(ASAP7_LEF)/$(m).lef)")
+
+doc/top_layout.png: $(top_DIR)/final.def flow/common/layout_image.tcl
+	$(call run_viewer,flow/common/layout_image.tcl,$(top_DIR),DEF_FILE=$< WIDTH=1000 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(top_MACROS),$(ASAP7_LEF)/$(m).lef) $(BANK_LEF)")
 
 doc/bank_place.png: $(bank_DIR)/place.def flow/common/layout_image.tcl
 	$(call run_viewer,flow/common/layout_image.tcl,$(bank_DIR),DEF_FILE=$< WIDTH=1000 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(bank_MACROS),$(ASAP7_LEF)/$(m).lef)")

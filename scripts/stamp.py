@@ -2,6 +2,7 @@
 """Digest of a stage's input files and settings, rewritten only when it changes, so that make
 redoes the stage on a change of content rather than of dates."""
 import hashlib
+import os
 import pathlib
 import sys
 
@@ -24,7 +25,9 @@ def main(argv):
         path = pathlib.Path(name)
         if not path.is_file():
             sys.exit(f"stamp.py: missing input {name}")
-        lines.append(f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {name}")
+        # a file of the build is named from the stamp's folder, so that a build can be moved whole
+        shown = os.path.relpath(path, output.parent) if path.is_absolute() else name
+        lines.append(f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {shown}")
     text = "\n".join(lines) + "\n"
 
     if not output.exists() or output.read_text() != text:

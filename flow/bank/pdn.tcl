@@ -23,8 +23,13 @@ foreach inst [$block getInsts] {
 lassign $row row_west row_south row_east row_north
 set core [$block getCoreArea]
 
-# M6 is kept off the data row for the read and fill buses; the blockage is removed after the grid is built
-odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] $row_west $row_south $row_east $row_north
+# M6 is kept off the data row for the read and fill buses, but for one pair across its middle, which halves
+# the way that the data macros' current takes on M5 (bank-ir-01); the blockages are removed after the grid is built
+set m6_layer [[[ord::get_db] getTech] findLayer M6]
+set row_middle [expr {($row_south + $row_north) / 2}]
+set middle_gap [expr {round(0.6 * $dbu)}]
+odb::dbObstruction_create $block $m6_layer $row_west $row_south $row_east [expr {$row_middle - $middle_gap}]
+odb::dbObstruction_create $block $m6_layer $row_west [expr {$row_middle + $middle_gap}] $row_east $row_north
 
 # rails and straps
 define_pdn_grid -name bank -voltage_domains CORE -pins M6
@@ -32,14 +37,14 @@ add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
-# M6 pairs are spaced so that one pair lands in the middle of each strip beside the data row,
-# and the eight pairs between them are dropped over the macros to leave M6 to the buses.
+# M6 pairs are spaced so that one pair lands in the middle of each strip beside the data row and one
+# across the middle of the row, and the eight others over the macros are dropped to leave M6 to the buses.
 set m6_width 0.288
 set m6_spacing 0.096
 set pair [expr {2 * $m6_width + $m6_spacing}]
 set south_middle [expr {([$core yMin] + $row_south) / 2.0 / $dbu}]
 set north_middle [expr {($row_north + [$core yMax]) / 2.0 / $dbu}]
-set m6_pitch [expr {round(($north_middle - $south_middle) / 9 * 250) / 250.0}]
+set m6_pitch [expr {round(($north_middle - $south_middle) / 10 * 250) / 250.0}]
 set m6_offset [expr {round(($south_middle - $pair / 2 - [$core yMin] / double($dbu)) * 250) / 250.0}]
 add_pdn_stripe -grid bank -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 

@@ -98,8 +98,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $input disconnect
     $input connect $net
   } else {
+    # a port of its own behind a buffer, since the last flop's output also feeds logic
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_port_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
     $sink disconnect
-    $sink connect $net
+    $sink connect $port_net
+    set pin [$sink getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    global_connect
   }
   set loads [$tied getITerms]
   if {[llength $loads] == 1 && [string match TIE* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
