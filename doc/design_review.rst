@@ -65,8 +65,9 @@ in parentheses. The last column says whether the cover exists now.
        closing read that never waits and takes by forwarding each write not
        yet in the macro, delayed ones included.
      - pipeline model variants ``CLOSE_DELAYED``, ``CLOSE_FORWARD`` and
-       ``QUARTER_VALID``, ``+test=closing_merge``, four-state simulation
-     - yes, but the four-state simulation is planned
+       ``QUARTER_VALID``, ``+test=closing_merge``, the four-state netlist
+       runs ``netsim-reset`` and ``netsim-off``
+     - yes
    * - R5
      - A core reset with ``rt_sleep_req`` low leaves the sequencer waiting
        for an edge that does not come, or clears isolation onto banks
@@ -88,16 +89,18 @@ in parentheses. The last column says whether the cover exists now.
      - Isolation clears before the tag walk ends. BIST has its own sequencer
        state with isolation clear and traffic blocked, and ends with a bank
        reset that reruns the walk.
-     - netlist BIST simulation, ``+test=bist``, ``+test=sleep``
-     - runs yes, netlist BIST simulation planned
+     - netlist BIST simulation ``netsim-bist`` (all 50 macros), ``+test=bist``,
+       ``+test=sleep``
+     - yes
    * - R7
      - Shifting a 1 into the isolation flop clamps each bank's scan outputs
        to 0, and the shift mode cannot hold a scanned flop constant.
      - high
      - ``test_mode`` forces isolation, the holds and the bank resets
        inactive.
-     - scan shift simulation
-     - planned
+     - scan shift simulation ``netsim-scan`` through the four bank chains,
+       the four top chains through the banks and the pclk chain
+     - yes
    * - R8
      - A miss to a set whose four ways are held is found in the lookup
        cycle, after the top has already released the request.
@@ -113,10 +116,13 @@ in parentheses. The last column says whether the cover exists now.
      - high
      - The bank's M6 straps stay off the data row, and an early global route
        decides the height. At 54 um it overflowed with 1,684 nets across way
-       1, and the stripe was raised to 64.8 um. It still overflows at
-       ``IN_FLIGHT`` 64, and the read multiplexer is to be grouped by macro
-       pair.
-     - bank-groute-54 and bank-groute-65 (bank-groute-01)
+       1, and the stripe was raised to 64.8 um. At ``IN_FLIGHT`` 32 the read
+       multiplexer is one select per channel, the logic of each channel is
+       placed in it, and the strips beside ways 1 and 2 are kept free of
+       logic. The route then finishes with no violation. One M6 pair crosses
+       the middle of the row for the macros' supply.
+     - bank-groute-54 and bank-groute-65 (bank-groute-01), bank-route-01,
+       bank-route-02
      - yes
    * - R10
      - About 1,900 wires cross the middle of the top column against about

@@ -995,7 +995,8 @@ Stripe height
 
 The stripe height is set by the wires that cross the data row. Over a data
 macro M1 to M4 are blocked and M5 is vertical, so only M6 runs east to west,
-and the bank's M6 straps are kept off the data row. The first derivation,
+and the bank's M6 straps are kept off the data row but for one pair across
+its middle, which feeds the data macros (see Static IR drop). The first derivation,
 from the read and fill buses and about 65 other nets, gave 577 wires across
 the middle macros, which a 54 um stripe would carry.
 
@@ -1024,10 +1025,13 @@ size, spilled into the channels.
      - 66,351
      - -88.0
 
-The stripe is therefore 64.8 um (240 rows) tall. It still overflows with that
-RTL, and the read multiplexer is to be grouped by macro pair. The height
-stands until a global route of the bank at ``IN_FLIGHT`` 32 shows no
-overflow.
+The stripe is therefore 64.8 um (240 rows) tall. At ``IN_FLIGHT`` 32 the
+read multiplexer is one select per pin channel, and the logic that belongs at
+a channel's pins is placed in a region over that channel: the read pair, the
+two macros' BIST multiplexers and comparators, and in the first channel the
+beat data register. The strips beside ways 1 and 2 are kept free of other
+logic. The early global route then overflows by 2,649 tracks, and detailed
+routing finishes with no violation (record bank-route-02).
 
 Cell counts and bank width
 --------------------------
@@ -1181,6 +1185,12 @@ workload's power, and its limits are these shares divided by 1.25.
    * - top
      - 2.0% (12.6 mV)
      - 1.6% (10.1 mV)
+
+Inside a bank the data macros take their supply from the M5 straps over
+them, which the M6 pairs feed. With M6 pairs only in the strips beside the
+data row, the current ran 23 um on M5 to the middle of the macros and the
+bank's drop reached 2.24% (record bank-route-01). One M6 pair therefore also
+crosses the middle of the data row.
 
 The power rests on the macro figures of the sign-off configuration (3.0 mW
 per 64x256, 1.5 per 64x64, 0.8 per 32x46), which give 21.2 mW of macro power
@@ -1347,11 +1357,12 @@ RTL with ``IN_FLIGHT`` at 32 and at 64.
      - stray fills and APB errors
 
 The placed bank netlist is compared with the RTL by an equivalence proof at
-every landing. Since ``IN_FLIGHT`` became 32 that proof has ended without an
-answer, and it stands as an open item until it passes.
+every landing.
 
-Three netlist simulations outside the testbench are required and have not
-been run yet. A scan shift simulation passes patterns through each chain, a
-netlist simulation runs BIST on all 50 macros, and a four-state simulation
-forces bank outputs unknown while the banks are off and checks that no top
-output, flop or APB read becomes unknown.
+Four netlist simulations outside the sign-off command run on the final
+netlists (``make netsim``), in four states with the kit's cell models and no
+timing: a scan shift through every chain, a run in which no control output is
+unknown after reset, the workload and sleep runs of the testbench with every
+bank output forced unknown while the banks are off, and memory BIST on all 50
+macros started over APB. ``make netsim-bad-inputs`` shows each failing on a
+planted fault.
