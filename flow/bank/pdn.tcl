@@ -24,7 +24,7 @@ lassign $row row_west row_south row_east row_north
 set core [$block getCoreArea]
 
 # M6 is kept off the data row for the read and fill buses, but for one pair across its middle, which halves
-# the way that the data macros' current takes on M5 (bank-ir-01); the blockages are removed after the grid is built
+# the way that the data macros' current takes on M5 (bank-route-01); the blockages are removed after the grid is built
 set m6_layer [[[ord::get_db] getTech] findLayer M6]
 set row_middle [expr {($row_south + $row_north) / 2}]
 set middle_gap [expr {round(0.6 * $dbu)}]
@@ -35,7 +35,9 @@ odb::dbObstruction_create $block $m6_layer $row_west [expr {$row_middle + $middl
 define_pdn_grid -name bank -voltage_domains CORE -pins M6
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# M5 straps are 0.216 um wide, the next width that the kit allows above 0.12 um, at which the mask
+# macros dropped 0.802% (bank-signoff-02)
+add_pdn_stripe -grid bank -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 # M6 pairs are spaced so that one pair lands in the middle of each strip beside the data row and one
 # across the middle of the row, and the eight others over the macros are dropped to leave M6 to the buses.

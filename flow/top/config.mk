@@ -41,6 +41,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/common/place_repair.tcl
 
+# repair aims under the slew and capacitance limits, because the column's long nets came out of routing
+# up to twice the slew limit that placement estimates had met (top-signoff-02)
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
 # clock tree from the southwest corner
 # The banks' views carry their own insertion delay, against which the tree is balanced.
 export LEVEL_SDC := $(SDC_FILE)

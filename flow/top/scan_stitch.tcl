@@ -166,3 +166,26 @@ if {![llength $clamp_gates]} {
   utl::error FLW 9246 "no clamp or hold gates found"
 }
 utl::info FLW 9247 "[llength $clamp_gates] clamp and hold gates kept as placed"
+
+# scan outputs of chains 0 to 3
+# Each leaves bank 3's chain through its clamp gate, which the RTL ties to the port, so it gets a buffer of
+# its own in front of the port.
+set block [ord::get_db_block]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set port [$block findBTerm scan_out\[$chain\]]
+  set net [$port getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set pin [$port getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
