@@ -23,9 +23,11 @@ set bump_columns [lsort -real $bump_columns]
 if {[llength $bump_columns] < 2} {
   utl::error FLW 9222 "the bump map has [llength $bump_columns] columns"
 }
-set m9_width 1.6
-set m9_spacing 3.2
-set m9_pitch [expr {([lindex $bump_columns 1] - [lindex $bump_columns 0]) / 2}]
+# The banks draw about 470 mA from VDD_RT and M9 has 0.4 ohm a square (top-signoff-02), so each net has
+# a strap of the widest size that the kit allows every quarter of the bump pitch.
+set m9_width 2.0
+set m9_spacing 1.2
+set m9_pitch [expr {([lindex $bump_columns 1] - [lindex $bump_columns 0]) / 4}]
 set m9_offset [expr {fmod([lindex $bump_columns 0] - 1.5 * $m9_width - $m9_spacing - $core_west, $m9_pitch)}]
 
 # column and east strip
@@ -38,7 +40,7 @@ add_pdn_stripe -grid column -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follow
 add_pdn_stripe -grid column -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.4 -nets {VDD VSS}
 add_pdn_stripe -grid column -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5 -nets {VDD VSS}
 add_pdn_stripe -grid column -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 4.0 -nets {VDD VSS}
-add_pdn_stripe -grid column -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0 -nets {VDD VSS VDD_RT}
+add_pdn_stripe -grid column -layer M8 -width 2.0 -spacing 1.2 -pitch 9.6 -offset 2.0 -nets {VDD VSS VDD_RT}
 add_pdn_stripe -grid column -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
   -offset $m9_offset -nets {VDD VSS VDD_RT}
 
@@ -57,7 +59,7 @@ add_pdn_connect -grid column -layers {M8 M9} -cut_pitch 0.114
 # Each bank's M6 supply pins meet VDD_RT and VSS straps on M7, which take the place of the
 # column's M7 over the stripe and join the M8 straps of their nets.
 define_pdn_grid -macro -name banks -cells nfc_bank -voltage_domains CORE -halo {0 0 0 0} -obstructions {M7}
-add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 4.0 -nets {VDD_RT VSS}
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 4.0 -nets {VDD_RT VSS}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid banks -layers {M7 M8}
 

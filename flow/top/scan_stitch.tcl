@@ -102,6 +102,25 @@ if {[llength $core_flops] < 8 || [llength $apb_flops] < 2} {
   utl::error FLW 9243 "[llength $core_flops] clk and [llength $apb_flops] pclk scan flops"
 }
 
+# flops beyond the banks' west edge
+# The east strip is reached only through the narrow channels between banks, where no cell can stand,
+# so its flops are threaded as one run at the end of chain 3 rather than one by one among the column's,
+# which had left dozens of long scan wires over the slew limit (top-signoff-02).
+set bank_west [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "nfc_bank" ? [[$inst getBBox] xMin] : inf}
+}]]
+set far_flops {}
+set column_flops {}
+foreach entry $core_flops {
+  if {[lindex $entry 1] > $bank_west} {
+    lappend far_flops $entry
+  } else {
+    lappend column_flops $entry
+  }
+}
+set core_flops $column_flops
+utl::info FLW 9248 "[llength $far_flops] clk flops beyond the banks' west edge"
+
 # chains 0 to 3
 # The clk flops are cut into four strips of the column from west to east. Each chain's top
 # segment runs north up the west half of its strip and back south down the east half, so that
@@ -113,7 +132,11 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set half [expr {[llength $strip] / 2}]
   set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
   set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-  set order [away_from_synchronizers [lmap entry [concat $north $south] {lindex $entry 0}]]
+  set far {}
+  if {$chain == 3} {
+    set far [lsort -integer -decreasing -index 2 $far_flops]
+  }
+  set order [away_from_synchronizers [lmap entry [concat $north $south $far] {lindex $entry 0}]]
 
   # the loads of the scan input are the hold gate of bank 0's chain, which now hangs on the segment
   set input [scan_input $chain]
