@@ -199,7 +199,7 @@ clean:
 # checks of each landing
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 6
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-function ci-floorplan ci-early
 ci: ci-model ci-function ci-bank ci-floorplan ci-early

@@ -1327,7 +1327,9 @@ RTL with ``IN_FLIGHT`` at 32 and at 64.
    * - ``+test=random_ports``
      - random slots and ports, rate reported against the same targets
    * - ``+test=core_reset``
-     - core reset in mid-traffic, and a request in the first cycle after
+     - core reset in mid-traffic, and a request in the first cycle after; a
+       core reset one pclk edge into an APB access, which ends with
+       ``pslverr``
    * - ``+test=apb_reset``
      - APB reset during a core-domain access, and an access in the first
        cycle after
@@ -1339,22 +1341,24 @@ RTL with ``IN_FLIGHT`` at 32 and at 64.
        credits counted at the L1
    * - ``+test=multicast_full``
      - multicast lines while the line buffer is full, random waiter groups
-       of up to three a port, and lines owed on busy ports that the buffer
-       must replay
+       of up to three a port, and eight rounds of lines owed to three busy
+       ports that the buffer must replay
    * - ``+test=closing_merge``
      - two merges into one mask macro in the closing cycle, swept over every
        bank and every quarter of the mask
    * - ``+test=set_full``
      - all ways of a set held, the in-flight table full, two lines of one
-       set in one cycle, and all four lines of a set read back without a
-       second miss
+       set in one cycle, all four lines of a set read back without a
+       second miss, and a merge beside a new line when one entry is left
    * - ``+test=fill_contention``
      - fills into a way that hits read in each line slot
    * - ``+test=miss_burst``
      - misses on both lanes of a bank for longer than the tag stores can
        absorb
    * - ``+test=errors``
-     - stray fills and APB errors
+     - stray fills and APB errors, stray fills on free entries whose last
+       line is still resident and read back, and fills repeated on every
+       entry
 
 The placed bank netlist is compared with the RTL by an equivalence proof at
 every landing.

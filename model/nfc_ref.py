@@ -49,12 +49,13 @@ def port_of(slot):
     return slot >> 6
 
 
-# l1 data, unique in every word
+# l1 data, unique in every word, with every bit varying from line to line
 def line_data(line, beat):
     data = 0
     for word in range(8):
         seed = (line << 4) | (beat << 3) | word
-        data |= (((seed * 0x9E3779B1) & 0xFFFFFFFF) ^ 0xA5A55A5A) << (32 * word)
+        product = (seed * 0x9E3779B1) & 0xFFFFFFFF
+        data |= (product ^ (product >> 16) ^ 0xA5A55A5A) << (32 * word)
     return data
 
 
@@ -277,9 +278,10 @@ class Entry:
 class Coalescer:
     """A transaction-level coalescer that keeps the rules, with faults that can be switched on."""
 
-    def __init__(self, rng, faults=()):
+    def __init__(self, rng, faults=(), table=ENTRIES):
         self.rng = rng
         self.faults = set(faults)
+        self.table = table
         self.registers = Registers()
         self.sequencer = Sequencer(self.registers)
         self.events = []
@@ -290,6 +292,7 @@ class Coalescer:
         self.data = [[[None] * WAYS for _ in range(SETS)] for _ in range(BANKS)]
         self.rotate = [[0] * SETS for _ in range(BANKS)]
         self.entries = [dict() for _ in range(BANKS)]
+        self.last_held = [dict() for _ in range(BANKS)]
         self.l1 = [dict() for _ in range(BANKS)]
         self.l1_credits = [0] * BANKS
         self.events.append(("core_reset",))
@@ -315,6 +318,7 @@ class Coalescer:
         allocated = {}
         missed_sets = set()
         chosen = {}
+        free_at_start = self.table - len(self.entries[bank])
         for lane, (slot, line) in enumerate(requests):
             set_index = set_of(line)
             entry = self.open_entry(bank, line)
@@ -329,6 +333,11 @@ class Coalescer:
             way = self.find_way(bank, line)
             conflict = set_index in missed_sets or (way is None and set_index in {set_of(other) for other in allocated})
             if conflict and "same_set_pair" not in self.faults:
+                replays.append((slot, line))
+                continue
+            # lanes allocate in order, so lane 1 takes the last free entry whenever lane 0 took none
+            lane0_only = "last_entry_lane0_only" in self.faults and lane == 1 and free_at_start == 1
+            if self.free_identifier(bank) is None or lane0_only:
                 replays.append((slot, line))
                 continue
             if way is not None:
@@ -389,7 +398,7 @@ class Coalescer:
         return None
 
     def free_identifier(self, bank):
-        for identifier in range(ENTRIES):
+        for identifier in range(self.table):
             if identifier not in self.entries[bank]:
                 return identifier
         return None
@@ -399,6 +408,7 @@ class Coalescer:
         entry = Entry(line, way, filled)
         entry.identifier = identifier
         self.entries[bank][identifier] = entry
+        self.last_held[bank][identifier] = entry
         return entry
 
     def has_room(self, bank):
@@ -460,6 +470,9 @@ class Coalescer:
         self.events.append(("fill", bank, identifier))
         if identifier not in self.entries[bank] or self.entries[bank][identifier].filled:
             self.registers.stray_fill(bank)
+            last = self.last_held[bank].get(identifier)
+            if "stray_written" in self.faults and last is not None:
+                self.data[bank][set_of(last.line)][last.way] = STRAY_LINE
         self.l1_credits[bank] += 1
         self.events.append(("credit", bank))
 
@@ -536,6 +549,68 @@ def replay(events, scoreboard):
             scoreboard.tag_walk()
         elif kind == "sleep_ack":
             scoreboard.sleep_ack()
+
+
+def settle(coalescer):
+    """Fills and returns until every entry is answered."""
+    for _ in range(10000):
+        for bank in range(BANKS):
+            coalescer.fill_step(bank)
+        coalescer.return_step()
+        if coalescer.quiet():
+            return
+    raise ModelError("fills and returns did not settle")
+
+
+def send(coalescer, bank, requests):
+    for slot, line in requests:
+        coalescer.events.append(("accept", slot, line))
+    return coalescer.lookup(bank, requests)
+
+
+def last_entry_case(faults=(), table=32):
+    """One entry free, every other waiting for its fill, and a merge beside a new line."""
+    coalescer = Coalescer(random.Random(21), faults, table)
+    scoreboard = Scoreboard()
+    lines = [make_line(0, index % 31, 0x160 + index // 31) for index in range(table - 1)]
+    for slot, line in enumerate(lines):
+        if send(coalescer, 0, [(slot, line)]):
+            raise ModelError(f"line {line:07x} replayed before the table was full")
+    new_line = make_line(0, 31, 0x163)
+    if send(coalescer, 0, [(200, lines[0]), (201, new_line)]):
+        raise ModelError(f"line {new_line:07x} replayed with the last entry free and a merge on lane 0")
+    if len(coalescer.l1[0]) != table:
+        raise ModelError(f"{len(coalescer.l1[0])} misses held, expected {table}")
+    settle(coalescer)
+    replay(coalescer.events, scoreboard)
+    scoreboard.idle()
+
+
+def stray_case(faults=()):
+    """Stray fills on entries whose lines are resident, and a fill repeated at once, then read back."""
+    coalescer = Coalescer(random.Random(22), faults)
+    scoreboard = Scoreboard()
+    lines = [make_line(2, 9 + index, 0x150) for index in range(4)]
+    send(coalescer, 2, [(0, lines[0]), (64, lines[1])])
+    send(coalescer, 2, [(128, lines[2]), (192, lines[3])])
+    settle(coalescer)
+    for event in list(coalescer.events):
+        if event[0] == "miss" and event[3] in lines:
+            coalescer.stray(2, event[2])
+    repeated = make_line(2, 20, 0x151)
+    send(coalescer, 2, [(1, repeated)])
+    identifier = next(iter(coalescer.l1[2]))
+    coalescer.fill_step(2)
+    coalescer.stray(2, identifier)
+    settle(coalescer)
+    if coalescer.registers.error != 0x4:
+        raise ModelError(f"ERROR reads {coalescer.registers.error:x} after stray fills on bank 2")
+    send(coalescer, 2, [(65, lines[0]), (129, lines[1])])
+    send(coalescer, 2, [(193, lines[2]), (2, lines[3])])
+    send(coalescer, 2, [(66, repeated)])
+    settle(coalescer)
+    replay(coalescer.events, scoreboard)
+    scoreboard.idle()
 
 
 def traffic_case(seed, faults=(), requests=1500, sleeps=1):
@@ -639,6 +714,8 @@ PLANTED = {
     "error_not_w1c": lambda: register_case({"error_not_w1c"}),
     "no_reset_error": lambda: register_case({"no_reset_error"}),
     "lost_late_request": lambda: late_request_case({"lost_late_request"}),
+    "last_entry_lane0_only": lambda: last_entry_case({"last_entry_lane0_only"}),
+    "stray_written": lambda: stray_case({"stray_written"}),
 }
 
 
@@ -650,6 +727,9 @@ def self_test(plant=None):
         ("registers", register_case),
         ("power sequence", sequence_case),
         ("late request", late_request_case),
+        ("last entry at 32", last_entry_case),
+        ("last entry at 64", lambda: last_entry_case(table=64)),
+        ("stray fills read back", stray_case),
     ]
     if plant is not None:
         clean.append((f"planted {plant}", PLANTED[plant]))

@@ -206,6 +206,9 @@ module nfc_tb;
   bit          hold_fills [BANKS];
   int          stray_request [BANKS];
   bit          force_fill [BANKS];
+  int          repeat_fills [BANKS];
+  logic [25:0] entry_line [BANKS][ENTRIES];
+  bit          entry_seen [BANKS][ENTRIES];
   bit          miss_wait [BANKS];
   logic [29:0] miss_wait_payload [BANKS];
   int          miss_ready_pct;
@@ -239,10 +242,11 @@ module nfc_tb;
   function automatic logic [255:0] line_data(logic [25:0] line, logic beat);
     logic [255:0] data;
     logic [31:0]  word;
+    // the product's low bits follow k alone, so the high half is folded in to make every bit vary
     for (int k = 0; k < 8; k++) begin
       word = {2'b00, line, beat, k[2:0]};
       word = word * 32'h9E37_79B1;
-      data[32*k +: 32] = word ^ 32'hA5A5_5A5A;
+      data[32*k +: 32] = word ^ (word >> 16) ^ 32'hA5A5_5A5A;
     end
     return data;
   endfunction
@@ -555,6 +559,7 @@ module nfc_tb;
         credits[b] = 0;
         fill_phase[b] = 0;
         stray_request[b] = -1;
+        repeat_fills[b] = 0;
         miss_wait[b] = 0;
         next_miss_ready[b] = 1'b0;
         if (force_fill[b] && fill_valid[b] && !fill_beat[b]) begin
@@ -608,6 +613,8 @@ module nfc_tb;
         pending_due[b][entry] = cycle + fill_latency_min + random_below(fill_latency_span + 1);
         pending_count[b]++;
         misses_total++;
+        entry_line[b][entry] = line;
+        entry_seen[b][entry] = 1;
       end else if (miss_valid[b] !== 1'b0 && miss_valid[b] !== 1'b1) begin
         fail($sformatf("miss%0d_valid is %b", b, miss_valid[b]));
       end
@@ -656,6 +663,10 @@ module nfc_tb;
           credits[b]--;
           fill_phase[b] = 1;
           fills_total++;
+          if (repeat_fills[b] > 0) begin
+            stray_request[b] = chosen;
+            repeat_fills[b]--;
+          end
           next_fill_valid[b] = 1'b1;
           next_fill_id[b] = fill_entry[b];
           next_fill_beat[b] = 1'b0;
@@ -1224,6 +1235,27 @@ module nfc_tb;
     idle_cycles(20);
     core_reset_end();
     wait_accepting(5000, "power-up after a core reset during an APB access");
+
+    // The reset falls one pclk edge after the access was taken up, while its request crosses to
+    // the core, so it must end the pending access rather than refuse a new one.
+    apb_write(REG_SCRATCH, 32'h8C4E_21B7, 1'b0, "scratch before the pending access");
+    fork
+      apb_access(1'b0, REG_SCRATCH, 32'd0, data, error, length);
+      begin
+        @(negedge pclk);
+        @(posedge pclk);
+        #1.0;
+        rst_n = 1'b0;
+      end
+    join
+    if (!error)
+      fail($sformatf("core reset after a SCRATCH read was taken up: no pslverr, data %h", data));
+    if (length > apb_limit(REG_SCRATCH, 1'b0))
+      fail($sformatf("core reset after a SCRATCH read was taken up: the read took %0d pclk cycles", length));
+    idle_cycles(20);
+    core_reset_end();
+    wait_accepting(5000, "power-up after a core reset that ended a pending access");
+    apb_check(REG_SCRATCH, 32'd0, 32'hFFFF_FFFF, 1'b0, "scratch after a core reset that ended a pending access");
   endtask
 
   task automatic test_apb_reset();
@@ -1529,6 +1561,12 @@ module nfc_tb;
       multicast_flood(300, port);
       drain(5000, $sformatf("all lines for port %0d", port));
     end
+
+    // lines owed to three busy ports
+    for (int round = 0; round < 8; round++) begin
+      owed_group_stream(400, 4'b1101 << (round % 4) | 4'b1101 >> (4 - round % 4));
+      drain(10000, "lines owed to three busy ports");
+    end
   endtask
 
   task automatic multicast_flood(int cycles, int hot_port);
@@ -1602,6 +1640,50 @@ module nfc_tb;
       if (second_slot >= 0)
         push_request((request_port + 2) % PORTS, second_slot, line);
       request_port = (request_port + 2) % PORTS;
+    end
+  endtask
+
+  // Each line has a waiter on the one port outside hot_mask and on every hot port. The line is
+  // stored with up to three owed ports, and a replay to one of them is taken in the same slot by
+  // any other owed port that is free then. One round reaches only some buffer lines, because
+  // the line index follows the order of allocation, so the rounds rotate the hot ports.
+  task automatic owed_group_stream(int cycles, logic [3:0] hot_mask);
+    int request_port;
+    int other;
+    int slots [PORTS];
+    bit taken;
+    logic [25:0] line;
+    request_port = 0;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (!queues_below(2))
+        continue;
+      other = random_below(PORTS);
+      while (hot_mask[other])
+        other = random_below(PORTS);
+      taken = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        slots[p] = -1;
+        if (hot_mask[p] || p == other) begin
+          slots[p] = take_slot(p);
+          if (slots[p] < 0)
+            taken = 0;
+        end
+      end
+      if (!taken) begin
+        for (int p = 0; p < PORTS; p++)
+          if (slots[p] >= 0)
+            slot_state[slots[p]] = FREE;
+        continue;
+      end
+      line = make_line(random_below(BANKS), random_below(16), 'hA8);
+      push_request(request_port, slots[other], line);
+      for (int p = 0; p < PORTS; p++)
+        if (hot_mask[p]) begin
+          request_port = (request_port + 1) % PORTS;
+          push_request(request_port, slots[p], line);
+        end
+      request_port = (request_port + 1) % PORTS;
     end
   endtask
 
@@ -1726,6 +1808,7 @@ module nfc_tb;
 
   task automatic test_set_full();
     int waited;
+    int table_size;
     power_on(1'b0);
     miss_ready_pct = 100;
     fill_latency_min = 2;
@@ -1749,6 +1832,7 @@ module nfc_tb;
     $display("in-flight table of bank 2 full at %0d entries", pending_count[2]);
     if (pending_count[2] < 32 || pending_count[2] > ENTRIES)
       fail($sformatf("bank 2 holds %0d misses with fills held, outside 32 to 64", pending_count[2]));
+    table_size = pending_count[2];
     hold_fills[2] = 0;
     drain(10000, "full in-flight table");
 
@@ -1793,6 +1877,50 @@ module nfc_tb;
     join_none
     stop_when_done();
     drain(20000, "set pressure");
+    last_entry(table_size);
+  endtask
+
+  // One entry is left free while every other entry waits for its fill, and a merge and a new line
+  // reach the bank in one cycle. The new line takes the last entry on either lane, so its miss
+  // leaves while the fills are still held. Both port orders are run, so the new line meets lane 1
+  // in one of them whatever the round robin's position.
+  task automatic last_entry(int table_size);
+    int waited;
+    logic [25:0] open_line;
+    logic [25:0] new_line;
+    miss_ready_pct = 100;
+    fill_latency_min = 2;
+    fill_latency_span = 4;
+    for (int order = 0; order < 2; order++) begin
+      hold_fills[0] = 1;
+      for (int i = 0; i < table_size - 1; i++)
+        send(i % PORTS, i % PORTS, make_line(0, i % 31, 'h160 + 4 * order + i / 31));
+      waited = 0;
+      while (pending_count[0] < table_size - 1 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (pending_count[0] != table_size - 1)
+        fail($sformatf("bank 0 holds %0d misses, expected %0d before the last entry", pending_count[0], table_size - 1));
+      while (!queues_empty())
+        @(negedge clk);
+      idle_cycles(10);
+
+      open_line = make_line(0, 0, 'h160 + 4 * order);
+      new_line = make_line(0, 31, 'h163 + 4 * order);
+      send(order == 0 ? 1 : 2, 1, open_line);
+      send(order == 0 ? 2 : 1, 2, new_line);
+      waited = 0;
+      while (pending_count[0] < table_size && waited < 60) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (pending_count[0] != table_size)
+        fail($sformatf("order %0d: line %h did not take the last entry with a merge beside it, %0d misses held",
+                       order, new_line, pending_count[0]));
+      hold_fills[0] = 0;
+      drain(10000, "last entry beside a merge");
+    end
   endtask
 
   task automatic test_miss_burst();
@@ -1925,6 +2053,76 @@ module nfc_tb;
       random_stream(400, 'hF, 32, 'h140, 4, 20, 10);
     join_none
     stop_when_done();
+    drain(10000, "traffic after the APB checks");
+    stray_readback();
+  endtask
+
+  // A dropped fill must leave the data array alone. Each stray fill names an entry whose last line
+  // is still resident, or an entry whose own fill has just been taken, and that line is read back.
+  task automatic stray_readback();
+    logic [25:0] lines [4];
+    logic [25:0] line;
+    int entry;
+    miss_ready_pct = 100;
+    fill_latency_min = 2;
+    fill_latency_span = 4;
+
+    // stray fills on free entries
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = make_line(2, 9 + k, 'h150);
+      send(k, k, lines[k]);
+    end
+    drain(3000, "lines for the stray fills");
+    for (int k = 0; k < 4; k++) begin
+      entry = -1;
+      for (int e = 0; e < ENTRIES; e++)
+        if (entry_seen[2][e] && entry_line[2][e] == lines[k])
+          entry = e;
+      if (entry < 0) begin
+        fail($sformatf("no miss of bank 2 was seen for line %h", lines[k]));
+        continue;
+      end
+      stray_request[2] = entry;
+      idle_cycles(30);
+      apb_check(REG_ERROR, 32'h0000_0004, 32'h0000_000F, 1'b0, $sformatf("stray fill on free entry %0d", entry));
+      apb_write(REG_ERROR, 32'h0000_0004, 1'b0, "ERROR clear after a stray fill on a free entry");
+    end
+    for (int k = 0; k < 4; k++) begin
+      send(k, (k + 1) % PORTS, lines[k]);
+      send((k + 2) % PORTS, (k + 3) % PORTS, lines[k]);
+    end
+    drain(3000, "lines read back after stray fills on their entries");
+
+    // a second fill of an entry right after its own
+    for (int k = 0; k < 3; k++) begin
+      line = make_line(2, 20 + k, 'h151);
+      repeat_fills[2] = 1;
+      send(k, k, line);
+      drain(3000, "line with a repeated fill");
+      if (repeat_fills[2] != 0)
+        fail($sformatf("line %h: no fill was repeated", line));
+      apb_check(REG_ERROR, 32'h0000_0004, 32'h0000_000F, 1'b0, $sformatf("repeated fill of line %h", line));
+      apb_write(REG_ERROR, 32'h0000_0004, 1'b0, "ERROR clear after a repeated fill");
+      send((k + 1) % PORTS, (k + 2) % PORTS, line);
+      drain(3000, "line read back after a repeated fill");
+    end
+
+    // Every entry is allocated while the fills are held, and each fill is then repeated at once,
+    // so each entry number meets a repeated fill while its line is still to be returned.
+    hold_fills[2] = 1;
+    for (int i = 0; i < ENTRIES; i++)
+      send(i % PORTS, (i + 1) % PORTS, make_line(2, i % 32, 'h152 + i / 32));
+    idle_cycles(300);
+    repeat_fills[2] = ENTRIES;
+    hold_fills[2] = 0;
+    drain(20000, "lines with repeated fills on every entry");
+    repeat_fills[2] = 0;
+    apb_check(REG_ERROR, 32'h0000_0004, 32'h0000_000F, 1'b0, "repeated fills on every entry");
+    apb_write(REG_ERROR, 32'h0000_0004, 1'b0, "ERROR clear after repeated fills on every entry");
+    for (int i = 0; i < ENTRIES; i++)
+      send((i + 2) % PORTS, (i + 3) % PORTS, make_line(2, i % 32, 'h152 + i / 32));
+    drain(5000, "lines read back after repeated fills on every entry");
+    check_credits("after stray fills that were read back");
   endtask
 
   // run selection
@@ -1978,6 +2176,8 @@ module nfc_tb;
         pending_valid[b][e] = 0;
         pending_line[b][e] = '0;
         pending_due[b][e] = 0;
+        entry_line[b][e] = '0;
+        entry_seen[b][e] = 0;
       end
       for (int s = 0; s < 32; s++) begin
         resident_ways[b][s] = 0;
@@ -1994,6 +2194,7 @@ module nfc_tb;
       hold_fills[b] = 0;
       stray_request[b] = -1;
       force_fill[b] = 0;
+      repeat_fills[b] = 0;
       miss_wait[b] = 0;
       miss_wait_payload[b] = '0;
       miss_ready[b] = 1'b0;
