@@ -3,9 +3,11 @@ Runs
 
 Each row is one run of the flow that decided something. The record named in the last column gives
 the failing paths or report lines, the diagnosis and the fix that followed. Slacks are at the slow
-corner (SS, 0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, before the clock tree
-(ideal clocks). Overflow is the global router's total overflow in tracks. No run has reached
-detailed routing, so hold and DRC columns are empty.
+corner (SS, 0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty; up to placement they are
+taken with ideal clocks, after the clock tree with the built tree, and at sign-off on extracted
+parasitics (hold at the fast corner). Overflow is the early global route's total overflow in tracks.
+DRC is the router's violation count at the end of detailed routing, or sign-off's DRC where the run
+is a sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +111,91 @@ detailed routing, so hold and DRC columns are empty.
      - 
      - 4,187 placed
      - `top-place-01 <top-place-01.rst>`_
+   * - bank-route-01
+     - bank
+     - 7c63be5, IN_FLIGHT 32
+     - GDS
+     - +13.8
+     - 0
+     - +10.1
+     - 3,862
+     - 0
+     - 5,052 final
+     - `bank-route-01 <bank-route-01.rst>`_
+   * - bank-signoff-01
+     - bank
+     - layout of bank-route-01
+     - sign-off
+     - +17.6
+     - 0
+     - +9.4
+     -
+     - 0
+     - 5,052 final
+     - `bank-route-01 <bank-route-01.rst>`_
+   * - top-route-01
+     - top
+     - 0c123cf, bank-route-01 views
+     - GDS
+     - -95.7
+     - -0.44
+     - +9.9
+     - 138
+     - 0
+     -
+     - `top-route-01 <top-route-01.rst>`_
+   * - bank-route-02
+     - bank
+     - 97edca3, channel regions
+     - GDS
+     - +1.8
+     - 0
+     - +10.0
+     - 2,649
+     - 0
+     - 5,047 final
+     - `bank-route-02 <bank-route-02.rst>`_
+   * - bank-signoff-02
+     - bank
+     - layout of bank-route-02
+     - sign-off
+     - +6.6
+     - 0
+     - +9.7
+     -
+     - 0
+     - 5,047 final
+     - `bank-signoff-02 <bank-signoff-02.rst>`_
+   * - top-route-02
+     - top
+     - 0e73356, bank-route-02 views
+     - GDS
+     - -111.0
+     - -0.39
+     - +10.0
+     - 6
+     - 0
+     - 5,025 final
+     - `top-signoff-02 <top-signoff-02.rst>`_
+   * - top-signoff-02
+     - top
+     - layout of top-route-02
+     - sign-off (stopped)
+     - met
+     - 0
+     - met
+     -
+     - not run
+     -
+     - `top-signoff-02 <top-signoff-02.rst>`_
+   * - bank-signoff-03
+     - bank
+     - 301557a, M5 straps 0.216 um
+     - sign-off
+     - -5.9
+     - -0.016
+     - +8.9
+     -
+     - 0
+     - 5,035 final
+     - `bank-signoff-03 <bank-signoff-03.rst>`_

@@ -201,12 +201,13 @@ for {set chain 0} {$chain < 4} {incr chain} {
   if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
+  # the port keeps its net, whose name is the port's, and the gate moves to a net of its own
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
-  set port_net [odb::dbNet_create $block scan_out_port_$chain]
-  $port disconnect
-  $port connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set gate_net [odb::dbNet_create $block scan_out_gate_$chain]
+  $driver disconnect
+  $driver connect $gate_net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $net
   set pin [$port getBBox]
   $buffer setLocation [$pin xMin] [$pin yMin]
   $buffer setPlacementStatus PLACED
