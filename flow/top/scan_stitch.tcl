@@ -204,8 +204,12 @@ for {set chain 0} {$chain < 4} {incr chain} {
   # the port keeps its net, whose name is the port's, and the gate moves to a net of its own
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
   set gate_net [odb::dbNet_create $block scan_out_gate_$chain]
+  set gate [$driver getInst]
+  set kept [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
   $driver disconnect
   $driver connect $gate_net
+  $gate setDoNotTouch $kept
   [$buffer findITerm A] connect $gate_net
   [$buffer findITerm Y] connect $net
   set pin [$port getBBox]
