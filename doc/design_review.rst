@@ -134,7 +134,11 @@ in parentheses. The last column says whether the cover exists now.
        channel between banks. After the global route found about 2,900
        crossing nets, the column was widened to 64.8 um and the line-buffer
        macros were moved to its ends, which leaves an overflow of 48.
-     - top-column-65 (top-column-01), on a dummy bank view
+       The routed top has 6 tracks of early overflow and no router
+       violation. The east strip's own flops are threaded as one scan run,
+       because the channels between banks hold no repeater.
+     - top-column-65 (top-column-01), on a dummy bank view; top-route-01,
+       top-signoff-02
      - yes
    * - R11
      - A fill write that takes priority over a hit read delays the hit's

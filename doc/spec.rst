@@ -1211,6 +1211,15 @@ clock gate included, and 295 ps inside the bank. The top's registers are
 balanced to the banks' registers, and the port registers on the west edge
 must lie within the skew of each other.
 
+Each level's tree is built on M5 estimates with a skew bound of 30 ps. The
+bank's tree starts at its west-edge pin and reaches its registers in 236 to
+260 ps at SS. The top's tree is balanced against the banks' own insertion
+delay, which their timing views carry. Flat across the hierarchy the latest
+register is reached in 539.1 ps at SS, and the registers lie 103.0 ps apart at
+SS, 78.1 ps at TT and 70.7 ps at FF (top-route-03, ``make check-clock-tree``).
+The top's registers come out late against bank 0's by up to 103 ps at SS,
+which is over the limit and stands as an open item.
+
 
 Timing budgets
 ==============

@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow that decided something. The record named in the last column gives
 the failing paths or report lines, the diagnosis and the fix that followed. Slacks are at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty; up to placement they are
-taken with ideal clocks, after the clock tree with the built tree, and at sign-off on extracted
-parasitics (hold at the fast corner). Overflow is the early global route's total overflow in tracks.
+taken with ideal clocks, after the clock tree with the built tree (in the flow's own mode, which also
+times the scan enable at the core period), and at sign-off on extracted parasitics, worst over modes
+and corners. Overflow is the early global route's total overflow in tracks.
 DRC is the router's violation count at the end of detailed routing, or sign-off's DRC where the run
 is a sign-off run.
 
@@ -199,3 +200,25 @@ is a sign-off run.
      - 0
      - 5,035 final
      - `bank-signoff-03 <bank-signoff-03.rst>`_
+   * - top-route-03
+     - top
+     - b5b372f, bank-signoff-03 views
+     - GDS
+     - -126.3
+     - -0.44
+     - +10.0
+     - 31
+     - 0
+     - 4,957 final
+     - `top-signoff-03 <top-signoff-03.rst>`_
+   * - top-signoff-03
+     - top
+     - layout of top-route-03
+     - sign-off
+     - -45.4
+     - -0.087
+     - met
+     -
+     - running
+     - 4,957 final
+     - `top-signoff-03 <top-signoff-03.rst>`_

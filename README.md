@@ -8,35 +8,42 @@ times) sit on the switched supply VDD_RT; the top (`nfc_top`: request steering, 
 and multicast crossbar with a 64-line buffer, clamps, power sequencer, APB registers) stays on VDD.
 It is built in ASAP7 at 900 MHz.
 
-![Placed bank (run bank-place-02)](doc/bank_place.png)
+![Routed bank: front end at the west, the four data macros with their pin channels, fill and miss logic at the east (run bank-signoff-03)](doc/bank_layout.png)
 
-The design is **not signed off**. The RTL, testbench, protocol models, constraints and the flow
-through global placement of both levels exist; clock trees, routing, GDS and the full sign-off have
-not run yet.
+The design is **not signed off**. Both levels are routed to GDS and have been through the full
+sign-off in func, iso and shift at SS and FF; the misses that remain are listed below and in
+`signoff/pending`. The RTL is frozen at commit 97edca3 (record `runs/rtl-freeze.rst`): later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Requests accepted per cycle, sustained | at least 4.0 | 4.000 | bench `test=workload` on the RTL |
-| Beats per return port per cycle, sustained | at least 1.0 | 1.000 | bench `test=workload` on the RTL |
-| Hit latency, uncontended | at most 9 cycles | 9 | bench `test=workload` on the RTL |
-| Bank cells (estimate) | about 22,000 | 30,930 at IN_FLIGHT 32 (over) | bank-place-02 |
-| Top cells (estimate) | about 17,000 | 27,569 (over) | top-place-01 |
-| Bank starting utilization | 53% | 52.9% | bank-place-02 |
-| Top starting utilization | 50% | 24.8% (missed: wire-limited column) | top-place-02 |
-| Die aspect ratio | near 1.4:1 | 1.24:1 (missed) | top-place-01 |
-| Placed setup slack at SS, bank | no worse than -56 ps | +57.1 ps | bank-place-02 |
-| Placed setup slack at SS, top | no worse than -56 ps | -20.5 ps | top-place-02 |
-| Clock insertion delay / skew | at most 595 ps / 100 ps | not run | |
-| SLVT share | at most 35% of cells | bank 10.7% after placement | bank-groute-65 |
-| Static IR drop at 1.25 x peak power | at most 3% | not run | |
-| Sign-off in func, iso and shift | SIGNOFF PASS at every level | not run | |
+| Requests accepted per cycle, sustained | at least 4.0 | 4.000 | bench `test=workload` on the RTL and on the final netlists |
+| Beats per return port per cycle, sustained | at least 1.0 | 1.000 | as above |
+| Hit latency, uncontended | at most 9 cycles | 9 | as above |
+| Bank cells (estimate) | about 22,000 | 30,965 at IN_FLIGHT 32 (over) | bank-route-02 |
+| Top cells (estimate) | about 17,000 | 27,568 (over) | top-route-03 |
+| Bank starting utilization | 53% | 53.2% | bank-signoff-03 layout, `make check-utilization` |
+| Top starting utilization | 50% | 24.9% (missed: wire-limited column) | top-route-03, `make check-utilization` |
+| Die aspect ratio | near 1.4:1 | 1.24:1 (missed) | top-route-03 |
+| Setup and hold, every mode and corner, bank | no negative slack | setup -5.9 ps at SS in func (missed), hold +8.9 ps | bank-signoff-03 |
+| Clock pin slew at TT, bank | at most 60 ps | 78.5 ps on 54 pins (missed) | bank-signoff-03 |
+| Setup and hold, every mode and corner, top | no negative slack | setup -45.4 ps at SS in func on 3 endpoints (missed), hold met | top-signoff-03 |
+| Flat setup and hold across the hierarchy | no negative slack | setup -42.6 ps at SS in func (missed), hold +8.6 ps | top-route-03, `make check-flat-timing` |
+| Flat clock insertion delay | at most 595 ps | 539.1 ps at SS | top-route-03, `make check-clock-tree` |
+| Flat clock skew | at most 100 ps | 103.0 / 78.1 / 70.7 ps at SS / TT / FF (missed at SS) | top-route-03, `make check-clock-tree` |
+| SLVT share | at most 35% of cells | 15.7% (bank 16.2%, top 13.7%) | top-route-03, `make check-slvt` |
+| Static IR drop, bank | 0.8% at workload power | 0.52% on VDD_RT and VSS | bank-signoff-03 |
+| Static IR drop, top | 1.6% at workload power | VDD 2.09%, VSS 2.18% (missed), VDD_RT met | top-signoff-03 |
+| Scan shift through every chain | passes | passes (4 bank chains, 5 top chains) | `make netsim-scan` on the final netlists of top-route-03 |
+| Four-state run with the banks off, then workload | no unknown at any top output, flop or APB read | passes | `make netsim-off`, as above |
+| Memory BIST on all 50 macros, netlist | passes | passes | `make netsim-bist`, as above |
+| Line and branch coverage | at least 90% | top 99.7% / 99.8%, bank 100% / 100% | commit 051163b, `--only coverage` |
+| Sign-off in func, iso and shift | SIGNOFF PASS at every level | not yet (bank and top FAIL) | bank-signoff-03, top-signoff-03 |
 
-The runs are listed in `runs/README.rst`, each with its record; slacks are before the clock tree,
-with 5% derates and the specification's uncertainty.
-
-Misses and items not yet run are listed in `signoff/pending` and `tb/pending`.
+The runs are listed in `runs/README.rst`, each with its record. Misses, the bench's known weaknesses
+and items not yet run are listed in `signoff/pending`.
 
 ## Building and checking
 
@@ -46,11 +53,25 @@ named in [tools/README.rst](tools/README.rst). `rumur` is needed for `make model
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model self-test, sign-off of design and bench (and mutants) at both levels, the bank through global placement with its log checks and equivalence, the floorplan and scan target check, and the early sign-off of both levels |
+| `make ci` | the test command: reference model self-test, sign-off of design, bench and mutants at both levels, the bank through global placement with its log checks and equivalence, the floorplan and scan target check, and the early sign-off of both levels |
+| `make signoff` | both levels from the checkout to GDS, the sign-off command on the bank and then the top, and the project's own checks |
+| `make final-bank`, `final-top` | one level to GDS, in `build/flow/LEVEL/` (`final.def`, `final.gds`, `final.v`, `final.spef`, `final.sdc`) |
+| `make abstract-bank` | the bank's LEF and its Liberty views at SS, TT and FF, each written in a session of its own, in `build/flow/bank/views/` |
+| `make netsim` | scan shift, reset, banks-off and memory BIST simulations of the final netlists; `make netsim-bad-inputs` shows each failing on a planted fault |
+| `make check-flat-timing`, `check-clock-tree`, `check-utilization`, `check-slvt` | the project's own physical checks; `make check-physical-bad-inputs` shows each failing on a bad input |
+| `make signoff-sources` | writes the bump map (`doc/bump_map.csv`) and its feed points (`signoff/nfc_top.sources.toml`) again from the die |
 | `make model` | both Murphi models and every fix switched off (outside CI, about 8 minutes) |
-| `make synth-bank`, `place-bank`, `groute-bank` | the bank's stages, in `build/flow/bank/` |
-| `make synth-top`, `abstract-bank`, `place-top` | the top's stages against the placed bank's abstract, in `build/flow/top/` |
-| `make pictures` | regenerates the layout pictures `doc/bank_place.png` and `doc/top_place.png` from the placed layouts |
+| `make pictures` | the layout pictures in `doc/` |
+
+## Hand-off
+
+| View | Where |
+|---|---|
+| GDS | `build/flow/top/final.gds` (banks included), `build/flow/bank/final.gds` |
+| Bank abstract | `build/flow/bank/views/nfc_bank.lef`, `nfc_bank_{slow,typical,fast}.lib` |
+| Netlists, parasitics, constraints | `build/flow/LEVEL/final.v`, `final.spef`, `final.sdc`; `constraints/` by mode |
+| UPF | `upf/nfc_top.upf` |
+| Bump map | `doc/bump_map.csv` |
 
 ## Documents
 
