@@ -219,6 +219,6 @@ is a sign-off run.
      - -0.087
      - met
      -
-     - running
+     - not finished
      - 4,957 final
      - `top-signoff-03 <top-signoff-03.rst>`_

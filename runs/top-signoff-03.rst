@@ -42,7 +42,7 @@ straps at twice the density, with each bump feeding its strap along its pad. The
      - 0
    * - Sign-off DRC
      - not run
-     - running
+     - not finished
 
 Setup. The three endpoints are bank 0's fill inputs from ``fill0_valid``: the input budget counts from
 the mean arrival of the top's registers (about 546 ps at SS), while bank 0, nearest the clock's
@@ -58,8 +58,9 @@ channel; the scan wires of top-signoff-02 are gone.
 IR drop. Over the banks VDD_RT now passes; VDD and VSS miss in the column, whose grid was kept sparse on
 M5 to M7 to leave the column's tracks to the crossbar.
 
-The DRC, gate-level, mutant and clock checks of this run were still running when this record was
-written; they are added below once they end.
+The gate-level runs passed (24 of 24). The DRC, mutant, clock, SDC, exception and constraint checks of
+this run had not ended when the session stopped, so this run is not a complete sign-off report; the
+next run must give them.
 
 The layout picture shows the column on the west with the two line-buffer macros and the four banks as
 blocks; the column's cells are too small to show at this scale.
