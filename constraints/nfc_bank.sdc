@@ -57,6 +57,11 @@ if {$mode eq "iso"} {
 # The bank's timing views are written with SDC_NO_DRIVERS set, because the driving cell would
 # otherwise be counted into every arc that the top reads from them.
 set_load 10 [all_outputs]
+
+# The top adds its own wire to each output pin's load, and the beat pins, driven over the bank's wire from
+# the first pin channel, reached 357 ps against the 320 ps limit there (top-signoff-03). The bank drives
+# its pins with a transition that leaves the top that room.
+set_max_transition 150 [all_outputs]
 if {![info exists ::env(SDC_NO_DRIVERS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
