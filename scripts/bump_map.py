@@ -31,8 +31,10 @@ def main():
     width, height = die_size(args.config)
     half = args.pad / 2
 
-    # one bump column centred on the top's column, the rest at the pitch from it
-    first_x = args.column_east / 2
+    # as many bump columns over the top's column as fit there, centred on it, and the rest at the pitch
+    # from them; with one column over it, VDD and VSS dropped 2.1% there (top-signoff-03)
+    fitting = int((args.column_east - args.pad) // args.pitch) + 1
+    first_x = (args.column_east - (fitting - 1) * args.pitch) / 2
     columns = []
     x = first_x
     while x + half <= width:

@@ -31,14 +31,18 @@ set m9_pitch [expr {([lindex $bump_columns 1] - [lindex $bump_columns 0]) / 4}]
 set m9_offset [expr {fmod([lindex $bump_columns 0] - 1.5 * $m9_width - $m9_spacing - $core_west, $m9_pitch)}]
 
 # column and east strip
-# Rails, sparse M5 and M6 straps that leave the column's tracks to the crossbar, and M7.
-# M8 and M9 carry all three nets over the whole die. VDD reaches the miss and fill gates in
-# the east strip over the banks on M8, and VSS is joined there to the banks' M7.
+# Rails, M5 and M6 straps, and M7. M8 and M9 carry all three nets over the whole die. VDD reaches
+# the miss and fill gates in the east strip over the banks on M8, and VSS is joined there to the
+# banks' M7.
+# With M5 and M6 pairs every 10.8 um the column dropped 2.1% and the line-buffer macros 2.2%
+# (top-signoff-03 and the v20 layout of top-route-04), mostly in the narrow M5 straps and in the few
+# M5 to M6 vias that feed each macro's M4 rails, so both layers have twice the pairs, with M5 as
+# wide as in the bank.
 define_pdn_grid -name column -voltage_domains CORE -pins M9
 add_pdn_stripe -grid column -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid column -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid column -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.4 -nets {VDD VSS}
-add_pdn_stripe -grid column -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5 -nets {VDD VSS}
+add_pdn_stripe -grid column -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 2.4 -nets {VDD VSS}
+add_pdn_stripe -grid column -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5 -nets {VDD VSS}
 add_pdn_stripe -grid column -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 4.0 -nets {VDD VSS}
 add_pdn_stripe -grid column -layer M8 -width 2.0 -spacing 1.2 -pitch 9.6 -offset 2.0 -nets {VDD VSS VDD_RT}
 add_pdn_stripe -grid column -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
