@@ -86,11 +86,15 @@ $$($(1)_DIR)/route.def: $$($(1)_DIR)/route.stamp
 	cp $$($(1)_RESULTS)/5_route.odb.def $$@
 
 $$($(1)_DIR)/final.stamp: $$($(1)_DIR)/route.def FORCE
-	@$$(STAMP) $$@ -- $$($(1)_DIR)/route.def $$(call FLOW_SCRIPTS,$(1)) $$($(1)_LAYOUT_INPUTS) $$(TOOL_FILES)
+	@$$(STAMP) $$@ -- $$($(1)_DIR)/route.def $$(call FLOW_SCRIPTS,$(1)) $$($(1)_LAYOUT_INPUTS) $$(TOOL_FILES) scripts/gds_prefix.py
 
+# The via cells that each level's GDS writer generates have the same names at both levels, and the top's
+# GDS merge joined the bank's and the top's shapes of each into one cell, which broke M4.W.3 and M5.AUX.3
+# all over the top (top-signoff-04). A block's via cells therefore carry its name.
 $$($(1)_DIR)/final.def: $$($(1)_DIR)/final.stamp
 	$$(call run_layout,flow/$(1)/config.mk,$$($(1)_ORFS),$$($(1)_LAYOUT_ARGS) do-finish do-gds)
 	for kind in gds v sdc spef; do cp $$($(1)_RESULTS)/6_final.$$$$kind $$($(1)_DIR)/final.$$$$kind || exit 1; done
+	$$(if $$(filter bank,$(1)),$$(PYTHON) scripts/gds_prefix.py $$($(1)_DIR)/final.gds $$($(1)_TOP)_)
 	cp $$($(1)_RESULTS)/6_final.def $$@
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) groute-$(1) cts-$(1) route-$(1) final-$(1)
