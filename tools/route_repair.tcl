@@ -12,8 +12,15 @@ set scan_enable [get_ports -quiet scan_en]
 if {[llength $scan_enable]} {
   set_false_path -setup -from $scan_enable
 }
+# slew and load repair keeps the level's margins under the limits, as repair_design does in the flow
+set design_args {}
+foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend design_args $option $::env($variable)
+  }
+}
 repair_routed_timing -rounds 4 -all_gains -setup_margin 10 -hold_margin 5 \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] -design_args $design_args
 if {[llength $scan_enable]} {
   unset_path_exceptions -setup -from $scan_enable
 }
