@@ -18,6 +18,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
+# Input paths from grant_port missed by 6 to 12 ps at sign-off after repair aimed at zero (bank-signoff-03),
+# so repair aims above it.
+export SETUP_SLACK_MARGIN = 20
 
 # floorplan: one stripe of the die
 # DIE_AREA and CORE_AREA come from the make command line, derived from the synthesized netlist by die.tcl.
