@@ -18,6 +18,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK_FAST_LIB)
 export HOLD_SLACK_MARGIN = 10
+# The crossbar's paths from the beat pins came out 45 ps worse in flat timing on the flow's extraction
+# than through the bank's views (top-signoff-03, check-flat-timing), and the paths out of the banks lose
+# 35 to 50 ps from the tree to the routed wires (top-route-04), so repair aims well above zero.
+export SETUP_SLACK_MARGIN = 40
 
 # floorplan
 # DIE_AREA and CORE_AREA come from the make command line, measured from the bank's abstract by die.tcl.
@@ -47,12 +51,13 @@ export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
 # clock tree from the southwest corner
-# The banks' views carry their own insertion delay, against which the tree is balanced.
+# The banks' views carry their own insertion delay, against which the tree is balanced, and each bank's
+# clock pin is then delayed as far as its fill inputs need.
 export LEVEL_SDC := $(SDC_FILE)
 export PRE_CTS_TCL = $(DESIGN_HOME)/common/clock_tree_prepare.tcl
 export CTS_ARGS = -max_skew 30 -max_slew 70 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(DESIGN_HOME)/common/clock_tree_finish.tcl
+export POST_CTS_TCL = $(DESIGN_HOME)/top/clock_tree_finish.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -190,11 +190,12 @@ if {![llength $clamp_gates]} {
 }
 utl::info FLW 9247 "[llength $clamp_gates] clamp and hold gates kept as placed"
 
-# scan outputs of chains 0 to 3
-# Each leaves bank 3's chain through its clamp gate, which the RTL ties to the port, so it gets a buffer of
-# its own in front of the port.
+# scan outputs
+# Chains 0 to 3 leave bank 3's chain through its clamp gate, which the RTL ties to the port, and chain 4
+# ends on a pclk flop whose output also feeds its own logic (sign-off found scan_out[4] with no buffer in
+# the v24 layout of top-route-05), so each port gets a buffer of its own.
 set block [ord::get_db_block]
-for {set chain 0} {$chain < 4} {incr chain} {
+for {set chain 0} {$chain < 5} {incr chain} {
   set port [$block findBTerm scan_out\[$chain\]]
   set net [$port getNet]
   set driver [$net getFirstOutput]
