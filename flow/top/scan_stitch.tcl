@@ -202,17 +202,26 @@ for {set chain 0} {$chain < 5} {incr chain} {
   if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  # the port keeps its net, whose name is the port's, and the gate moves to a net of its own
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
-  set gate_net [odb::dbNet_create $block scan_out_gate_$chain]
-  set gate [$driver getInst]
-  set kept [$gate isDoNotTouch]
-  $gate setDoNotTouch 0
-  $driver disconnect
-  $driver connect $gate_net
-  $gate setDoNotTouch $kept
-  [$buffer findITerm A] connect $gate_net
-  [$buffer findITerm Y] connect $net
+  if {[llength [$net getITerms]] > 1} {
+    # the flop's other loads keep its net, and the port moves behind the buffer
+    set port_net [odb::dbNet_create $block scan_out_port_$chain]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    # the port keeps its net, whose name is the port's, and the gate moves to a net of its own
+    set gate_net [odb::dbNet_create $block scan_out_gate_$chain]
+    set gate [$driver getInst]
+    set kept [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    $driver disconnect
+    $driver connect $gate_net
+    $gate setDoNotTouch $kept
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $net
+  }
   set pin [$port getBBox]
   $buffer setLocation [$pin xMin] [$pin yMin]
   $buffer setPlacementStatus PLACED
