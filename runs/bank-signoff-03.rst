@@ -34,13 +34,14 @@ that had passed on bank-signoff-02 failed by small margins:
      - 100% / 100%
 
 Setup. The wider straps took about 7% of M5's tracks, and the four endpoints behind ``grant_port[1]``
-lost 12 ps. The flow now ends routing with a repair on parasitics extracted from the routed wires
-(``flow/common/route_repair.tcl``), which reroutes only the nets it changes. On the same layout its first
-round reached +5.7 ps setup and +9.3 ps hold by the router's own extraction, with no router violation.
+lost 12 ps. A repair on parasitics extracted from the routed wires, which reroutes only the nets it
+changes, was tried on the same layout in a scratch run: its first round reached +5.7 ps setup and +9.3 ps
+hold by the router's own extraction, with no router violation. It now ends routing at both levels
+(``tools/route_repair.tcl``, bank-signoff-04).
 
 Clock slew. The 54 pins are the beat data register's flops, which are placed in the region over the first
 pin channel. The placer keeps cells that join no group out of a region, so the tree's leaf buffers for
-those flops stood beyond the data macros, more than 30 um away. After the tree is built, a leaf buffer
-whose registers all belong to one group now joins that group.
+those flops stood beyond the data macros, more than 30 um away. Moving a leaf buffer whose registers all
+belong to one group into that group was tried next, and bank-signoff-04 gives what replaced it.
 
 Both fixes were made after this run, so its figures stand for commit 301557a.
