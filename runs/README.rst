@@ -222,3 +222,91 @@ is a sign-off run.
      - not finished
      - 4,957 final
      - `top-signoff-03 <top-signoff-03.rst>`_
+   * - top-signoff-04
+     - top
+     - layout of top-route-03
+     - sign-off (full)
+     - -45.4
+     - -0.087
+     - +8.1
+     -
+     - fail (M4.W.3, M5.AUX.3)
+     - 4,957 final
+     - `top-signoff-04 <top-signoff-04.rst>`_
+   * - bank v20
+     - bank
+     - 97edca3, outputs at 150 ps, routed repair
+     - sign-off, three checks
+     - -11.9
+     -
+     - +8.7
+     -
+     - 0 (router)
+     -
+     - `bank-signoff-04 <bank-signoff-04.rst>`_
+   * - bank v21
+     - bank
+     - as v20, repair aimed at 20 ps
+     - sign-off, three checks
+     - +7.2
+     - 0
+     - +7.1
+     -
+     - 0 (router)
+     -
+     - `bank-signoff-04 <bank-signoff-04.rst>`_
+   * - bank v24
+     - bank
+     - as v21, channel clock buffers
+     - sign-off, three checks
+     - +8.9
+     - 0
+     - +9.7
+     -
+     - 0 (router)
+     -
+     - `bank-signoff-04 <bank-signoff-04.rst>`_
+   * - top v20
+     - top
+     - two bump columns, repair at 20 ps
+     - sign-off, three checks
+     - -41.1
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - `top-route-04 <top-route-04.rst>`_
+   * - top v22
+     - top
+     - as v20, denser column grid, repair at 40 ps
+     - sign-off, three checks
+     - -23.9
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - `top-route-04 <top-route-04.rst>`_
+   * - top v24
+     - top
+     - as v22, bank clock skew step
+     - sign-off, three checks
+     - +11.3
+     - 0
+     -
+     -
+     - 0 (router)
+     -
+     - `top-route-05 <top-route-05.rst>`_
+   * - top-route-06
+     - both
+     - ebb41f6
+     - GDS
+     - +4.7 top, +10.8 bank (router)
+     - 0
+     - +7.8 top, +7.6 bank
+     -
+     - 0 / 0
+     - 5,150 bank, 4,985 top
+     - `top-route-06 <top-route-06.rst>`_
