@@ -310,3 +310,25 @@ is a sign-off run.
      - 0 / 0
      - 5,150 bank, 4,985 top
      - `top-route-06 <top-route-06.rst>`_
+   * - bank-signoff-05
+     - bank
+     - b04ad4c, layout of top-route-06
+     - sign-off (full), PASS
+     - +8.9
+     - 0
+     - +9.7
+     -
+     - 0
+     - 5,150 final
+     - `bank-signoff-05 <bank-signoff-05.rst>`_
+   * - top-signoff-05
+     - top
+     - ebb41f6, layout of top-route-06
+     - sign-off, all but four checks
+     - +4.0
+     - 0
+     - +6.9
+     -
+     - 4,075 (M4.W.3, tool row)
+     - 4,985 final
+     - `top-signoff-05 <top-signoff-05.rst>`_

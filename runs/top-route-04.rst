@@ -60,8 +60,9 @@ over it, which helped VSS but moved the bumps off the macros' centres, so VDD go
 Each macro draws its 3 mW through the few places where a VDD M5 strap crosses a VDD M6 strap above it, at
 11.8 ohm a cut, and the 0.12 um M5 straps themselves had 3.9 ohm a micron. Twice the pairs on M5 and M6,
 with M5 at 0.216 um, gave four times the crossings and half the strap resistance, and both nets passed.
-VDD_RT carries no current at the top, because the bank's timing views state no power, so its 0% only says
-that the straps are connected; the bank's own run (0.52%) stands for the drop inside the stripes.
+VDD_RT carried no current in these runs, so its 0% only says that the straps are connected. The run of
+the final layout, whose bank run had passed on the same GDS, counted each bank's own power at the top
+(top-signoff-05), and VDD_RT and VSS then missed by far; this pass of the grid covers the column only.
 
 Setup. The remaining misses are the banks' miss and fill inputs. The top counts their 610 ps outside the
 die from its own registers' mean arrival with the late derate, about 584 ps, and each bank captures them

@@ -56,7 +56,9 @@ Slew. The 40 pins are five bits of ``beat_data`` at each bank's west edge (for e
 channel; the scan wires of top-signoff-02 are gone.
 
 IR drop. Over the banks VDD_RT now passes; VDD and VSS miss in the column, whose grid was kept sparse on
-M5 to M7 to leave the column's tracks to the crossbar.
+M5 to M7 to leave the column's tracks to the crossbar. (Found later: top-signoff-05, whose bank run had passed on the
+same GDS, counted the banks' own power at the top, 323.6 mW in all against this run's 25.2 mW, and VDD_RT
+and VSS then missed by far; this run's figures left the banks' current out.)
 
 The gate-level runs passed (24 of 24). The DRC, mutant, clock, SDC, exception and constraint checks of
 this run had not ended when the session stopped, so this run is not a complete sign-off report; the

@@ -8,12 +8,14 @@ times) sit on the switched supply VDD_RT; the top (`nfc_top`: request steering, 
 and multicast crossbar with a 64-line buffer, clamps, power sequencer, APB registers) stays on VDD.
 It is built in ASAP7 at 900 MHz.
 
-![Routed bank: front end at the west, the four data macros with their pin channels, fill and miss logic at the east (run bank-signoff-03)](doc/bank_layout.png)
+![Routed bank: front end at the west, the four data macros with their pin channels, fill and miss logic at the east (run bank-signoff-05)](doc/bank_layout.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have been through the full
-sign-off in func, iso and shift at SS and FF; the misses that remain are listed below and in
-`signoff/pending`. The RTL is frozen at commit 97edca3 (record `runs/rtl-freeze.rst`): later RTL
-changes need a reason from a report, a review or a failing test.
+The bank is signed off: its full sign-off in func, iso and shift at SS, TT and FF gave SIGNOFF PASS
+(record `runs/bank-signoff-05.rst`). The top is **not signed off**. Its last complete sign-off report
+is that of the previous layout (`runs/top-signoff-04.rst`); the final layout has been judged by all
+checks but the three-hour constraint and clock checks (`runs/top-signoff-05.rst`), and the misses that
+remain are listed below and in `signoff/pending`. The RTL is frozen at commit 97edca3 (record
+`runs/rtl-freeze.rst`): later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -22,25 +24,33 @@ changes need a reason from a report, a review or a failing test.
 | Requests accepted per cycle, sustained | at least 4.0 | 4.000 | bench `test=workload` on the RTL and on the final netlists |
 | Beats per return port per cycle, sustained | at least 1.0 | 1.000 | as above |
 | Hit latency, uncontended | at most 9 cycles | 9 | as above |
-| Bank cells (estimate) | about 22,000 | 30,965 at IN_FLIGHT 32 (over) | bank-route-02 |
-| Top cells (estimate) | about 17,000 | 27,568 (over) | top-route-03 |
-| Bank starting utilization | 53% | 53.2% | bank-signoff-03 layout, `make check-utilization` |
-| Top starting utilization | 50% | 24.9% (missed: wire-limited column) | top-route-03, `make check-utilization` |
-| Die aspect ratio | near 1.4:1 | 1.24:1 (missed) | top-route-03 |
-| Setup and hold, every mode and corner, bank | no negative slack | setup -5.9 ps at SS in func (missed), hold +8.9 ps | bank-signoff-03 |
-| Clock pin slew at TT, bank | at most 60 ps | 78.5 ps on 54 pins (missed) | bank-signoff-03 |
-| Setup and hold, every mode and corner, top | no negative slack | setup -45.4 ps at SS in func on 3 endpoints (missed), hold met | top-signoff-03 |
-| Flat setup and hold across the hierarchy | no negative slack | setup -42.6 ps at SS in func (missed), hold +8.6 ps | top-route-03, `make check-flat-timing` |
-| Flat clock insertion delay | at most 595 ps | 539.1 ps at SS | top-route-03, `make check-clock-tree` |
-| Flat clock skew | at most 100 ps | 103.0 / 78.1 / 70.7 ps at SS / TT / FF (missed at SS) | top-route-03, `make check-clock-tree` |
-| SLVT share | at most 35% of cells | 15.7% (bank 16.2%, top 13.7%) | top-route-03, `make check-slvt` |
-| Static IR drop, bank | 0.8% at workload power | 0.52% on VDD_RT and VSS | bank-signoff-03 |
-| Static IR drop, top | 1.6% at workload power | VDD 2.09%, VSS 2.18% (missed), VDD_RT met | top-signoff-03 |
-| Scan shift through every chain | passes | passes (4 bank chains, 5 top chains) | `make netsim-scan` on the final netlists of top-route-03 |
+| Bank cells (estimate) | about 22,000 | 30,965 at IN_FLIGHT 32 (over) | bank-route-02, unchanged in top-route-06 |
+| Top cells (estimate) | about 17,000 | 27,568 (over) | top-route-06 |
+| Bank starting utilization | 53% | 53.3% | top-route-06, `make check-utilization` |
+| Top starting utilization | 50% | 25.0% (missed: wire-limited column) | top-route-06, `make check-utilization` |
+| Die aspect ratio | near 1.4:1 | 1.24:1 (missed) | top-route-06 |
+| Setup and hold, every mode and corner, bank | no negative slack | setup +8.9 ps, hold +9.7 ps | bank-signoff-05 |
+| Clock pin slew at TT, bank | at most 60 ps | 55.4 ps | bank-signoff-05 |
+| Setup and hold, every mode and corner, top | no negative slack | setup +4.0 ps (func SS), hold +6.9 ps (FF) | top-signoff-05 |
+| Slew at every pin, top | at most 320 ps | 2 pins up to 343.3 ps at SS (missed) | top-signoff-05 |
+| Flat setup and hold across the hierarchy | no negative slack | setup +10.8 ps at SS, hold +7.8 ps at FF | top-route-06, `make check-flat-timing` |
+| Flat clock insertion delay | at most 595 ps | 592.5 / 435.5 / 354.5 ps at SS / TT / FF | top-route-06, `make check-clock-tree` |
+| Flat clock skew | at most 100 ps | 86.5 / 58.1 / 53.0 ps at SS / TT / FF | top-route-06, `make check-clock-tree` |
+| SLVT share | at most 35% of cells | 17.4% (bank 18.3%, top 13.8%) | top-route-06, `make check-slvt` |
+| Static IR drop, bank | 0.8% at workload power | 0.52% on VDD_RT, 0.53% on VSS | bank-signoff-05 |
+| Static IR drop, top | 1.6% at workload power | VDD 1.45%; VDD_RT 5.10% and VSS 6.48% with the banks' power (missed) | top-signoff-05 |
+| Top DRC | no violation | 4,075 M4.W.3 markers on the bank's via pads, a `tool:` row (see below) | top-signoff-05 |
+| Scan shift through every chain | passes | passes (4 bank chains, 5 top chains) | `make netsim-scan` on the final netlists of top-route-06 |
 | Four-state run with the banks off, then workload | no unknown at any top output, flop or APB read | passes | `make netsim-off`, as above |
 | Memory BIST on all 50 macros, netlist | passes | passes | `make netsim-bist`, as above |
-| Line and branch coverage | at least 90% | top 99.7% / 99.8%, bank 100% / 100% | commit 051163b, `--only coverage` |
-| Sign-off in func, iso and shift | SIGNOFF PASS at every level | not yet (bank and top FAIL) | bank-signoff-03, top-signoff-03 |
+| Line and branch coverage | at least 90% | top 99.7% / 99.8% (top-signoff-04), bank 100% / 100% (bank-signoff-05) | `--only coverage` |
+| Sign-off in func, iso and shift | SIGNOFF PASS at every level | bank PASS; top not yet | bank-signoff-05, top-signoff-04 and -05 |
+
+One item is held open against the sign-off command itself (a pending row whose reason starts with
+`tool:`). At the top, the memory macros inside the bank's GDS, which have no layout of their own, get
+no LEF pins drawn for DRC, so the bank's M4 via pads that land on those macros' rails stand alone and
+break M4.W.3. The bank's own sign-off, which draws the rails and judges the same GDS, passes DRC and
+stands in for that rule (bank-signoff-05).
 
 The runs are listed in `runs/README.rst`, each with its record. Misses, the bench's known weaknesses
 and items not yet run are listed in `signoff/pending`.
