@@ -1192,6 +1192,15 @@ data row, the current ran 23 um on M5 to the middle of the macros and the
 bank's drop reached 2.24% (record bank-route-01). One M6 pair therefore also
 crosses the middle of the data row.
 
+At the top, the bump grid is placed so that two bump columns fall over the
+column, which gives it five VDD and five VSS bumps, and the column's M5 and M6
+pairs come every 5.4 um with M5 at 0.216 um, so that each line-buffer macro
+is fed through enough M5-to-M6 vias (record top-route-04). Over the banks the
+M7 straps meet the banks' M6 pins every 5.4 um, under 2 um M8 and M9 straps
+that carry all three nets. With the banks' current of about 470 mA a net
+counted, that grid drops 5.1% on VDD_RT and 6.5% on VSS (record
+top-signoff-05), and it has yet to be reworked.
+
 The power rests on the macro figures of the sign-off configuration (3.0 mW
 per 64x256, 1.5 per 64x64, 0.8 per 32x46), which give 21.2 mW of macro power
 per bank and 6.0 mW in the top at peak activity (an estimate), plus the cell
