@@ -12,9 +12,10 @@ It is built in ASAP7 at 900 MHz.
 
 The bank is signed off: its full sign-off in func, iso and shift at SS, TT and FF gave SIGNOFF PASS
 (record `runs/bank-signoff-05.rst`). The top is **not signed off**. Its last complete sign-off report
-is that of the previous layout (`runs/top-signoff-04.rst`); the final layout has been judged by all
-checks but the three-hour constraint and clock checks (`runs/top-signoff-05.rst`), and the misses that
-remain are listed below and in `signoff/pending`. The RTL is frozen at commit 97edca3 (record
+is that of the previous layout (`runs/top-signoff-04.rst`). The final layout has been judged by every
+check except the constraint and clock checks, which take three hours at the top, and the bench,
+coverage and mutant checks, whose RTL and bench are unchanged (`runs/top-signoff-05.rst`). The misses
+that remain are listed below and in `signoff/pending`. The RTL is frozen at commit 97edca3 (record
 `runs/rtl-freeze.rst`): later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
