@@ -222,6 +222,8 @@ clean:
 # checks of each landing
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 6
+# further options of the sign-off runs of 'make signoff', such as --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-function ci-floorplan ci-early
@@ -256,10 +258,10 @@ ci-early: place-bank synth-top
 signoff: signoff-bank signoff-top own-checks
 
 signoff-bank: final-bank
-	$(SIGNOFF) run signoff/nfc_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/nfc_bank
+	$(SIGNOFF) run signoff/nfc_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/nfc_bank
 
 signoff-top: final-top | signoff-bank
-	$(SIGNOFF) run signoff/nfc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/nfc_top
+	$(SIGNOFF) run signoff/nfc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/nfc_top
 
 own-checks: final-top | signoff-top
 	$(MAKE) -k netsim check-flat-timing check-clock-tree check-utilization check-slvt signoff-sources-check
