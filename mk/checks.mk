@@ -97,3 +97,13 @@ check-physical-bad-inputs:
 	$(call run_router_script,tests/cases/physical/swap_slvt.tcl,$(bad_folder)/inputs,DB=$(abspath $(BANK_FINAL_DB)) OUT=$(bad_folder)/inputs/bank_slvt.odb)
 	$(PYTHON) tests/cases/physical/run_bad_inputs.py --make "$(checks_make)" --folder $(bad_folder) $(spef_args) \
 	  --top-start-db $(abspath $(TOP_START_DB))
+
+# A probe of the top's static drop with the banks' current drawn in equal parts at every piece of
+# their supply pins, in place of the one node of each whole pin that the drop analysis uses. It is
+# a measurement for the design notes (the Static IR drop section of the specification), not sign-off.
+IR_PROBE ?= build/probe/ir_pieces
+.PHONY: probe-ir-pieces
+probe-ir-pieces: final-top
+	rm -rf $(IR_PROBE)
+	$(PYTHON) scripts/ir_probe.py --config signoff/nfc_top.toml --nets VDD_RT VSS --out $(IR_PROBE)
+	$(SIGNOFF) run $(IR_PROBE)/nfc_top.toml --only ir -j 2 --out build/signoff/top_ir_pieces
