@@ -366,13 +366,24 @@ the top.
      - 1.7%
      - top-signoff-06
    * - top, VDD_RT
-     - 0.21% (1.30 mV, over bank 0)
+     - 1.65% (10.4 mV, at the west end of bank 2) with each bank's current
+       spread over its pins; 0.21% (1.30 mV) in sign-off's analysis
      - 1.7%
-     - top-signoff-06
+     - top-ir-probe-01, top-signoff-06
    * - top, VSS
-     - 0.73% (4.61 mV, in the column)
+     - 1.51% (9.53 mV, at the south edge of bank 0) with each bank's current
+       spread over its pins; 0.73% (4.61 mV, in the column) in sign-off's
+       analysis
      - 1.7%
-     - top-signoff-06
+     - top-ir-probe-01, top-signoff-06
+
+Sign-off's drop analysis draws each bank's current at one node that it joins
+through 0.001 ohm to every piece of the bank's supply pins, so its figures on
+VDD_RT and VSS are those of a bank that conducts ideally between its pins. The
+probe of top-ir-probe-01 draws the current in equal parts at every piece, and
+its figures are the ones to take for the top's grid. With the bank's own drop
+they add up to 2.17% on VDD_RT and 2.11% on VSS, against the 2.4% that the two
+shares allow at the workload's power.
 
 
 Clock

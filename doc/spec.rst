@@ -1435,12 +1435,15 @@ carried its whole share out to that distance, the same formula would give
 a bound, not the figure of the design, because the banks draw their current
 over their whole area and the bumps near the edges carry less than the mean.
 
-The drop analysis feeds each shape of a hardened block's supply pin at a
-single point. With the bank's M6 straps as whole pins, 268 um long, the
-current of each strap entered the top's grid at its middle and ran along
-0.288 um of M6, which made the bank's pins, not the grid, set the top's drop.
-The bank's abstract therefore gives its supply straps as pieces of at most
-5 um, which is the same metal.
+The drop analysis gives each supply pin of a hardened block one node, joins
+it through 0.001 ohm to a node on every shape of the pin, and draws the
+block's whole current at that node (record top-ir-probe-01). With the bank's
+M6 straps as whole shapes, 268 um long, each strap joined that node only at
+its middle, and the current ran sideways along 0.288 um of M6. The bank's
+abstract gives its supply straps as pieces of at most 5 um, the same metal,
+so that the pin's node reaches every 5 um of each strap. The analysis then
+reads each bank as an ideal conductor between its 346 pieces of each net,
+which the bank is not.
 
 Sign-off solves the grid of the final layout with M7 to M9 at 0.401 ohm/sq,
 a V6 or V7 cut at 8.2 ohm and a V8 cut at 6.3 ohm, feeds each net at the
@@ -1468,10 +1471,34 @@ supply pins (top-signoff-06):
      - a clock buffer of the column, (24.5, 45.9) um
 
 Sign-off's figures for VDD_RT and VSS lie well below the hand estimates
-above, and the difference has not been traced. Only sign-off's figures are
-used to judge the grid. With the bank's own 0.52% on VDD_RT and 0.60% on VSS
-(bank-signoff-09), the sum on each net stays under the 2.4% that the shares
-allow at the workload's power.
+above because of that model. A probe (``make probe-ir-pieces``, record
+top-ir-probe-01) makes each piece of the bank's supply pins a pin of its own
+in a copy of the abstract, so that each bank's current is drawn in equal
+parts at its 346 pieces, and runs sign-off's drop check alone on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Ideal bank (sign-off)
+     - Spread load (probe)
+     - With the bank's own drop (bank-signoff-09)
+   * - VDD_RT
+     - 0.21% (1.30 mV)
+     - 1.65% (10.4 mV), west end of bank 2
+     - 2.17%
+   * - VSS
+     - 0.73% (4.61 mV)
+     - 1.51% (9.53 mV), south edge of bank 0
+     - 2.11%
+
+With the load spread, the drop lands near the hand estimate: the mean over
+the pieces is 3.9 mV on both nets, and the worst exceeds the sheet bound by
+about the vias down to M6 that the bound leaves out. The top stays within its
+share of 1.7%, with 0.05% of margin on VDD_RT, and each sum stays within the
+2.4% that the shares allow at the workload's power. The aim of about 1.3% is
+not met in this model. Sign-off judges its own figures; the probe's are the
+ones that the integration notes give.
 
 The power rests on the macro figures of the sign-off configuration (3.0 mW
 per 64x256, 1.5 per 64x64, 0.8 per 32x46), and is an estimate, because the
