@@ -16,9 +16,11 @@ of the specification were missed by three attempts each and stay listed in `sign
 top's starting utilization (26.5% against 50%) and its die area (85,461 um² against 78,000 um²).
 Both are set by the width of the top's column, which about 3,250 nets cross at its middle. The cell
 counts are over their estimates at both levels. Power and static IR drop are estimates, because they
-rest on the configured macro power and the typical-only SRAM views. Sign-off's drop on VDD_RT and
-VSS also lies well below the hand estimate of the specification, and that difference has not been
-traced. The release run, one `make signoff` from a clean checkout, has not been made. The layouts
+rest on the configured macro power and the typical-only SRAM views. Sign-off's drop analysis takes
+each bank as an ideal conductor between its supply pins, so its top figures on VDD_RT and VSS lie
+well below the hand estimate. This is listed in `signoff/pending` as a `tool:` row, and the probe
+`make probe-ir-pieces`, which draws each bank's current at every piece of its pins, stands in:
+1.65% on VDD_RT and 1.51% on VSS against 1.7% (run top-ir-probe-01). The release run, one `make signoff` from a clean checkout, has not been made. The layouts
 above were built from an empty build folder with the committed files and judged stage by stage.
 
 ## Targets
@@ -46,7 +48,7 @@ Each figure names the run that measured it and the commit it was built from. Rec
 | Flat clock skew | at most 100 ps | 82.8 / 64.4 / 55.7 ps at SS / TT / FF | top-route-09, `make check-clock-tree`, edc35e2 |
 | SLVT share | at most 35% of cells | 13.3% (bank 12.8%, top 15.5%) | top-route-09, `make check-slvt`, edc35e2 |
 | Static IR drop, bank | 0.7% at workload power | 0.52% on VDD_RT, 0.60% on VSS | bank-signoff-09, edc35e2 |
-| Static IR drop, top | 1.7% at workload power | 1.24% on VDD, 0.21% on VDD_RT, 0.73% on VSS (estimates, see above) | top-signoff-06, edc35e2 |
+| Static IR drop, top | 1.7% at workload power | 1.24% on VDD; 1.65% on VDD_RT and 1.51% on VSS with the banks' current spread over their pins, where sign-off's analysis, which takes each bank as an ideal conductor, gives 0.21% and 0.73% (estimates, see above) | top-ir-probe-01, top-signoff-06, edc35e2 |
 | DRC | no violation | 0 at both levels | bank-signoff-09, top-signoff-06, edc35e2 |
 | Scan shift through every chain | passes | passes (4 bank chains, 5 top chains) | top-route-09, `make netsim-scan`, edc35e2 |
 | Four-state run with the banks off, then the workload | no unknown at any top output, flop or APB read | passes | top-route-09, `make netsim-off`, edc35e2 |
@@ -63,11 +65,12 @@ named in [tools/README.rst](tools/README.rst). `rumur` is needed for `make model
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: reference model self-test, sign-off of design, bench and mutants at both levels, the bank through global placement with its log checks and equivalence, the floorplan and scan target check, and the early sign-off of both levels |
-| `make signoff` | both levels from the checkout to GDS, the sign-off command on the bank and then the top, and the project's own checks |
+| `make signoff` | both levels from the checkout to GDS, the sign-off command on the bank and then the top, and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final-bank`, `final-top` | one level to GDS, in `build/flow/LEVEL/` (`final.def`, `final.gds`, `final.v`, `final.spef`, `final.sdc`) |
 | `make abstract-bank` | the bank's LEF and its Liberty views at SS, TT and FF, each written in a session of its own, in `build/flow/bank/views/` |
 | `make netsim` | scan shift, reset, banks-off and memory BIST simulations of the final netlists, and `make netsim-bad-inputs` shows each failing on a planted fault |
 | `make check-flat-timing`, `check-clock-tree`, `check-utilization`, `check-slvt` | the project's own physical checks, and `make check-physical-bad-inputs` shows each failing on a bad input |
+| `make probe-ir-pieces` | the top's static drop with each bank's current drawn in equal parts at every piece of its supply pins, which stands in for the sign-off figure of the top's grid (see Static IR drop in the specification) |
 | `make signoff-sources` | writes the bump map (`doc/bump_map.csv`) and its feed points (`signoff/nfc_top.sources.toml`) again from the die |
 | `make model` | both Murphi models and every fix switched off (outside CI, about 8 minutes) |
 | `make pictures` | the layout pictures in `doc/` |
