@@ -673,3 +673,14 @@ is a sign-off run.
      - 0
      - 4,901 final
      - `top-signoff-06 <top-signoff-06.rst>`_
+   * - top-ir-probe-01
+     - top
+     - edc35e2, layout of top-route-09
+     - sign-off's drop check alone, with each bank's current spread over its pin pieces
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top-ir-probe-01 <top-ir-probe-01.rst>`_
