@@ -22,21 +22,23 @@ nfc_bank,timed_endpoints,36369
 nfc_bank,wire_length_um,432990
 nfc_top,bench_beats_per_port_cycle,1
 nfc_top,bench_hit_latency_cycles,9
+nfc_top,bench_peak_credit_round_trip_cycles,4.81
+nfc_top,bench_peak_fill_lines_per_bank_cycle,0.41
 nfc_top,bench_power_from_ns,3819.7
 nfc_top,bench_power_to_ns,3906.5
 nfc_top,bench_random_beats_per_port_cycle,0.367
 nfc_top,bench_random_requests_per_cycle,0.738
 nfc_top,bench_requests_per_cycle,4
-nfc_top,cell_area_um2,4957.16
-nfc_top,core_area_um2,85146.4
-nfc_top,die_area_um2,86419.3
+nfc_top,cell_area_um2,4901.34
+nfc_top,core_area_um2,84184.4
+nfc_top,die_area_um2,85460.5
 nfc_top,excepted_endpoints,666
 nfc_top,exceptions,13
-nfc_top,hold_slack_ns,0.00814
+nfc_top,hold_slack_ns,0.008797
 nfc_top,max_delays_ns,1.111
 nfc_top,period_ns,1.111
-nfc_top,power_mw,25.1784
-nfc_top,setup_slack_ns,-0.045401
-nfc_top,synth_cells,27568
-nfc_top,timed_endpoints,38348
-nfc_top,wire_length_um,698806
+nfc_top,power_mw,321.319
+nfc_top,setup_slack_ns,0.021363
+nfc_top,synth_cells,27661
+nfc_top,timed_endpoints,38347
+nfc_top,wire_length_um,670238
