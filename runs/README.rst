@@ -684,3 +684,25 @@ is a sign-off run.
      -
      -
      - `top-ir-probe-01 <top-ir-probe-01.rst>`_
+   * - release-1.0
+     - bank
+     - 15e1246, clean checkout, layout equal to top-route-09
+     - sign-off, PASS
+     - +53.8
+     - 0
+     - +4.3
+     -
+     - 0
+     - 5,044 final
+     - `release-1.0 <release-1.0.rst>`_
+   * - release-1.0
+     - top
+     - 15e1246, clean checkout, layout equal to top-route-09
+     - sign-off, OPEN: 28 checks passed, the die area goal open
+     - +21.4
+     - 0
+     - +8.8
+     -
+     - 0
+     - 4,901 final
+     - `release-1.0 <release-1.0.rst>`_
