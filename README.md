@@ -8,20 +8,27 @@ times) sit on the switched supply VDD_RT. The top (`nfc_top`) holds the request 
 return allocator, the multicast crossbar with its 64-line buffer, the clamps, the power sequencer
 and the APB registers, and stays on VDD. It is built in ASAP7 at 900 MHz, on a die of 345.9 x 247.1 um.
 
-![The whole die from its GDS: the top's column at the west, the four bank stripes with their data macros, and the M9 grid over them (run top-route-09)](doc/die_layout.png)
+![The whole die from its GDS: the top's column at the west, the four bank stripes with their data macros, and the M9 grid over them (run top-route-09, whose layout release 1.0 rebuilt byte for byte)](doc/die_layout.png)
 
-The bank is signed off. Its full sign-off in func, iso and shift at SS, TT and FF gave SIGNOFF PASS
-(record `runs/bank-signoff-09.rst`). The top is **not signed off**. Its full sign-off on the same layouts (`runs/top-signoff-06.rst`) passed every check that had ended after 3 h 15 min, the slack, electrical, IR, DRC, LVS, bench, coverage and mutant checks among them. The `clocks`, `sdc`, `constrained` and `exceptions` checks had not ended when the work was landed, so the run gave no verdict. Its `goals` check will fail on the die area, which is listed, so the best verdict that it can give is SIGNOFF OPEN. Two targets
-of the specification were missed by three attempts each and stay listed in `signoff/pending`: the
-top's starting utilization (26.5% against 50%) and its die area (85,461 um² against 78,000 um²).
-Both are set by the width of the top's column, which about 3,250 nets cross at its middle. The cell
-counts are over their estimates at both levels. Power and static IR drop are estimates, because they
-rest on the configured macro power and the typical-only SRAM views. Sign-off's drop analysis takes
-each bank as an ideal conductor between its supply pins, so its top figures on VDD_RT and VSS lie
-well below the hand estimate. This is listed in `signoff/pending` as a `tool:` row, and the probe
-`make probe-ir-pieces`, which draws each bank's current at every piece of its pins, stands in:
-1.65% on VDD_RT and 1.51% on VSS against 1.7% (run top-ir-probe-01). The release run, one `make signoff` from a clean checkout, has not been made. The layouts
-above were built from an empty build folder with the committed files and judged stage by stage.
+**Release 1.0** is commit 15e1246: one `make signoff` from a clean checkout with an empty build
+folder rebuilt both levels to GDS, ran the sign-off command on each level and the project's own
+checks, and `make handoff` built the hand-off views (record `runs/release-1.0.rst`).
+
+- The bank is signed off: SIGNOFF PASS in func, iso and shift at SS, TT and FF.
+- The top is **not signed off**: SIGNOFF OPEN. Every check passed in all three modes, clock and
+  constraint checks included, except the die-area goal (85,461 um² against at most 78,000 um²).
+- The project's own checks passed (scan shift, reset, banks off, memory BIST on the netlists, flat
+  timing, clock tree, SLVT share), except the top's starting utilization (26.5% against 50%).
+
+The die area and the top's utilization were missed by three floorplan attempts each and stay listed
+in `signoff/pending`: both are set by the width of the top's column, which about 3,250 nets cross
+at its middle. The cell counts are over their estimates at both levels. Power and static IR drop are
+estimates, because they rest on the configured macro power and the typical-only SRAM views.
+Sign-off's drop analysis takes each bank as an ideal conductor between its supply pins, so its top
+figures on VDD_RT and VSS lie well below the hand estimate. This is listed in `signoff/pending` as a
+`tool:` row, and the probe `make probe-ir-pieces`, which draws each bank's current at every piece
+of its pins, stands in: 1.65% on VDD_RT and 1.51% on VSS against 1.7% (run top-ir-probe-01). The
+testbench's known weaknesses and one bank mutant that no test can catch are listed there too.
 
 ## Targets
 
@@ -30,31 +37,32 @@ Each figure names the run that measured it and the commit it was built from. Rec
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Requests accepted per cycle, sustained | at least 4.0 | 4.000 | bench `test=workload` in bank-signoff-09 and top-signoff-06, edc35e2 |
+| Requests accepted per cycle, sustained | at least 4.0 | 4.000 | bench `test=workload` in both sign-offs of release-1.0, 15e1246 |
 | Beats per return port per cycle, sustained | at least 1.0 | 1.000 | as above |
 | Hit latency, uncontended | at most 9 cycles | 9 | as above |
-| Bank cells (estimate) | about 22,000 | 30,965 at `IN_FLIGHT` 32 (over) | top-route-09, edc35e2 |
-| Top cells (estimate) | about 17,000 | 27,661 (over) | top-route-09, edc35e2 |
-| Bank starting utilization | 53% | 53.2% | top-route-09, `make check-utilization`, edc35e2 |
-| Top starting utilization | 50% | 26.5% (missed after three attempts, wire-limited column) | top-route-09, `make check-utilization`, edc35e2 |
-| Die aspect ratio | near 1.4:1 | 1.400:1 (345.924 x 247.05 um) | top-route-09, edc35e2 |
-| Die area (goal) | bank at most 16,500 um², top at most 78,000 um² | bank 16,284 um², top 85,461 um² (missed after three attempts) | bank-signoff-09, top-route-09, edc35e2 |
-| Channels between banks | at most 12 um | 0.96 um | top-route-09, edc35e2 |
-| Setup and hold, every mode and corner, bank | no negative slack | setup +53.8 ps (func SS), hold +4.3 ps (FF) | bank-signoff-09, edc35e2 |
-| Setup and hold, every mode and corner, top | no negative slack | setup +21.4 ps (func SS), hold +8.8 ps (FF), from `--only slack,electrical` on the same layout (top-route-09), whose items the full run passed too | top-route-09, top-signoff-06, edc35e2 |
-| Slew, capacitance and fanout, top | within limits | no pin over, worst slew 249.1 ps at SS | top-signoff-06, edc35e2 |
-| Flat setup and hold across the hierarchy | no negative slack | setup +19.3 ps at SS, hold +7.6 ps at FF | top-route-09, `make check-flat-timing`, edc35e2 |
-| Flat clock insertion delay | at most 595 ps | 541.7 / 400.1 / 322.0 ps at SS / TT / FF | top-route-09, `make check-clock-tree`, edc35e2 |
-| Flat clock skew | at most 100 ps | 82.8 / 64.4 / 55.7 ps at SS / TT / FF | top-route-09, `make check-clock-tree`, edc35e2 |
-| SLVT share | at most 35% of cells | 13.3% (bank 12.8%, top 15.5%) | top-route-09, `make check-slvt`, edc35e2 |
-| Static IR drop, bank | 0.7% at workload power | 0.52% on VDD_RT, 0.60% on VSS | bank-signoff-09, edc35e2 |
-| Static IR drop, top | 1.7% at workload power | 1.24% on VDD; 1.65% on VDD_RT and 1.51% on VSS with the banks' current spread over their pins, where sign-off's analysis, which takes each bank as an ideal conductor, gives 0.21% and 0.73% (estimates, see above) | top-ir-probe-01, top-signoff-06, edc35e2 |
-| DRC | no violation | 0 at both levels | bank-signoff-09, top-signoff-06, edc35e2 |
-| Scan shift through every chain | passes | passes (4 bank chains, 5 top chains) | top-route-09, `make netsim-scan`, edc35e2 |
-| Four-state run with the banks off, then the workload | no unknown at any top output, flop or APB read | passes | top-route-09, `make netsim-off`, edc35e2 |
-| Memory BIST on all 50 macros, netlist | passes | passes | top-route-09, `make netsim-bist`, edc35e2 |
-| Line and branch coverage | at least 90% | bank 100% / 100%, top passed with one branch of the request steering unreached (99.7% / 99.8% in bench-02) | bank-signoff-09, top-signoff-06, edc35e2 |
-| Sign-off in func, iso and shift | SIGNOFF PASS at every level | bank SIGNOFF PASS, top no verdict yet (clock and constraint checks not ended), at best OPEN on the die area | bank-signoff-09, top-signoff-06, edc35e2 |
+| Bank cells (estimate) | about 22,000 | 30,965 at `IN_FLIGHT` 32 (over) | release-1.0, 15e1246 |
+| Top cells (estimate) | about 17,000 | 27,661 (over) | release-1.0, 15e1246 |
+| Bank starting utilization | 53% | 53.2% | release-1.0, `make check-utilization`, 15e1246 |
+| Top starting utilization | 50% | 26.5% (missed after three attempts, wire-limited column) | release-1.0, `make check-utilization`, 15e1246 |
+| Die aspect ratio | near 1.4:1 | 1.400:1 (345.924 x 247.05 um) | release-1.0, 15e1246 |
+| Die area (goal) | bank at most 16,500 um², top at most 78,000 um² | bank 16,284 um², top 85,461 um² (missed after three attempts; the top's one open sign-off item) | release-1.0, 15e1246 |
+| Channels between banks | at most 12 um | 0.96 um | top-route-09 (same layout as release-1.0), edc35e2 |
+| Setup and hold, every mode and corner, bank | no negative slack | setup +53.8 ps (func SS), hold +4.3 ps (FF) | release-1.0, 15e1246 |
+| Setup and hold, every mode and corner, top | no negative slack | setup +21.4 ps (func SS), hold +8.8 ps (FF) | release-1.0, 15e1246 |
+| Slew, capacitance and fanout, top | within limits | no pin over, worst slew 249.1 ps at SS | release-1.0, 15e1246 |
+| Flat setup and hold across the hierarchy | no negative slack | setup +19.3 ps at SS, hold +7.6 ps at FF | release-1.0, `make check-flat-timing`, 15e1246 |
+| Flat clock insertion delay | at most 595 ps | 541.7 / 400.1 / 322.0 ps at SS / TT / FF | release-1.0, `make check-clock-tree`, 15e1246 |
+| Flat clock skew | at most 100 ps | 82.8 / 64.4 / 55.7 ps at SS / TT / FF | release-1.0, `make check-clock-tree`, 15e1246 |
+| SLVT share | at most 35% of cells | 13.3% (bank 12.8%, top 15.5%) | release-1.0, `make check-slvt`, 15e1246 |
+| Static IR drop, bank | 0.7% at workload power | 0.52% on VDD_RT, 0.60% on VSS | release-1.0, 15e1246 |
+| Static IR drop, top | 1.7% at workload power | 1.24% on VDD; 1.65% on VDD_RT and 1.51% on VSS with the banks' current spread over their pins, where sign-off's analysis, which takes each bank as an ideal conductor, gives 0.21% and 0.73% (estimates, see above) | top-ir-probe-01 (layout of release-1.0), release-1.0, 15e1246 |
+| Static IR drop, both levels | 3% at 1.25 times the peak power | 2.71% on VDD_RT, 2.64% on VSS, 1.55% on VDD (sums of the two levels times 1.25, with the probe's top figures) | release-1.0, top-ir-probe-01 |
+| DRC | no violation | 0 at both levels | release-1.0, 15e1246 |
+| Scan shift through every chain | passes | passes (4 bank chains, 5 top chains) | release-1.0, `make netsim-scan`, 15e1246 |
+| Four-state run with the banks off, then the workload | no unknown at any top output, flop or APB read | passes | release-1.0, `make netsim-off`, 15e1246 |
+| Memory BIST on all 50 macros, netlist | passes | passes | release-1.0, `make netsim-bist`, 15e1246 |
+| Line and branch coverage | at least 90% | bank 100% / 100%, top 99.7% / 99.8% (one branch of the request steering unreached) | release-1.0, 15e1246 |
+| Sign-off in func, iso and shift | SIGNOFF PASS at every level | bank SIGNOFF PASS; top SIGNOFF OPEN, on the die area alone | release-1.0, 15e1246 |
 
 ## Building and checking
 
@@ -81,7 +89,7 @@ named in [tools/README.rst](tools/README.rst). `rumur` is needed for `make model
 a `manifest.csv` that gives each file's level, corner or mode, size and the commit it was built
 from. `make handoff-check` reads every view back once, each in a fresh session of the router or, for
 the GDS, in KLayout, and fails on a mismatch. `make handoff-bad-input` shows it failing on an
-abstract that lacks a pin. The last run is recorded in `runs/handoff-03.rst`.
+abstract that lacks a pin. The last run is part of release 1.0 (`runs/release-1.0.rst`), where both passed on the views of commit 15e1246.
 
 | View | File under `build/handoff/` | How it is made |
 |---|---|---|
