@@ -13,11 +13,12 @@ block only through bumps over its area.
 The function, ports and registers are given in *Cirebon-NFC design
 specification* and *Cirebon-NFC ports and registers*, and are not repeated
 here. Each figure below names the run that gave it, as listed in the project's
-run table. The bank is signed off (bank-signoff-09). The top's sign-off on the
-same layouts is top-signoff-06, which had passed every check that had ended
-when these notes were written, while its clock and constraint checks had not
-ended. The items that
-stay open are listed under Open items and estimates.
+run table. The figures are those of release 1.0 (record release-1.0, commit
+15e1246), which rebuilt from a clean checkout the same layouts as top-route-09,
+byte for byte, so figures named by either run describe the same block. The
+bank is signed off (SIGNOFF PASS). The top is not: its sign-off gave SIGNOFF
+OPEN, with every check passed in the three modes and only the die-area goal
+open. The items that stay open are listed under Open items and estimates.
 
 
 Outline
@@ -429,8 +430,9 @@ pins.
 
 At SS the latest arrival, at bank 1's beat data register, is 53.3 ps inside
 the limit (derived). The check covers ``clk`` only, and the insertion delay of
-``pclk`` is not measured by a project check. Sign-off's clock checks on these
-layouts belong to top-signoff-06 (see Open items and estimates).
+``pclk`` is not measured by a project check. Sign-off's clock checks passed on
+these layouts in release-1.0: clock slew at most 52.4 ps at TT against 60 ps,
+and port-register skew at most 16.5 ps at SS against 55.6 ps.
 
 The port budgets assume that the registers beyond each port see the same clock
 arrival as the port registers here. The chip's spine must therefore deliver
@@ -821,10 +823,10 @@ three macros and reads the expected fail bits over APB (bench-02).
 Open items and estimates
 ========================
 
-The top's full sign-off on the final layouts, top-signoff-06, had passed
-every check that had ended when these notes were written, its slew, IR drop
-and DRC checks among them. Its clock and constraint checks had not ended, so
-the top has no verdict yet.
+The top's full sign-off in release-1.0 gave SIGNOFF OPEN: 28 checks passed,
+its clock, constraint, slack, slew, IR drop and DRC checks among them, and its
+die-area goal stayed open. The bank gave SIGNOFF PASS. The block is therefore
+not signed off.
 The misses that integration inherits are these.
 
 .. list-table::
@@ -863,10 +865,19 @@ column in the design specification). The cell counts are explained under Cell
 counts and bank width in the design specification. Nothing was added or cut
 to move them.
 
+Sign-off's static drop analysis reads each bank as one node joined to all of
+its supply pin pieces, an ideal conductor, so its top figures on VDD_RT and
+VSS (0.21% and 0.73%) understate the grid's drop. This stands in the pending
+list as a ``tool:`` row. The probe of top-ir-probe-01, which draws each bank's
+current at every piece of its pins, gives 1.65% and 1.51% against the top's
+share of 1.7%, which leaves 0.05% of margin on VDD_RT; the section Bumps and
+supply current above gives both.
+
 The testbench has known weaknesses: cases that the ports do not show, that
 only random traffic reaches, or whose outcome rests on an order or timing that
 the specification leaves free. The pending list of the sign-off configuration
-gives each one with its test.
+gives each one with its test, and one surviving bank mutant that no test can
+catch, as far as the RTL was read.
 
 These figures are estimates:
 
@@ -934,6 +945,6 @@ single set of extraction rules. A mode wrapper must be read after the netlist
 and its parasitics, and needs the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``).
 
-The figures in these notes belong to the layouts of top-route-09 and
-bank-signoff-09, and must be taken again when the views are built from a
-later run.
+The figures in these notes belong to the layouts of release-1.0, which equal
+those of top-route-09 and bank-signoff-09, and must be taken again when the
+views are built from a later run.
