@@ -107,3 +107,7 @@ DRC. The top's GDS, with the four banks merged, passed the deck. The M4.W.3 mark
 stood on the M4 pads of the bank's rail vias over its data macros. Since the bank gives those vias a
 single row of cuts (bank-signoff-07), no such marker remains, and the ``tool:`` row that stood for
 the rule is gone from the pending list.
+
+The run was stopped before it ended. The same layout, rebuilt byte for byte from a clean checkout,
+ran every check to the end in release-1.0: the clock and constraint checks passed after 2 h 37 min,
+and the top gave SIGNOFF OPEN on the die area alone.
