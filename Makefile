@@ -275,17 +275,25 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 doc/die_layout.png: $(top_DIR)/final.gds scripts/die_picture.py
 	$(KLAYOUT_PYTHON) scripts/die_picture.py $< $@ 800
 
+# viewer logs, one folder for each picture
+PICTURE_WORK ?= $(CURDIR)/build/pictures
+picture_dir = $(PICTURE_WORK)/$(basename $(notdir $@))
+
 doc/bank_layout.png: $(bank_DIR)/final.def flow/common/layout_image.tcl
-	$(call run_viewer,flow/common/layout_image.tcl,$(bank_DIR),DEF_FILE=$< WIDTH=1000 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(bank_MACROS),$(ASAP7_LEF)/$(m).lef)")
+	mkdir -p $(picture_dir)
+	$(call run_viewer,flow/common/layout_image.tcl,$(picture_dir),DEF_FILE=$< WIDTH=1000 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(bank_MACROS),$(ASAP7_LEF)/$(m).lef)")
 
 doc/top_layout.png: $(top_DIR)/final.def flow/common/layout_image.tcl
-	$(call run_viewer,flow/common/layout_image.tcl,$(top_DIR),DEF_FILE=$< WIDTH=1000 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(top_MACROS),$(ASAP7_LEF)/$(m).lef) $(BANK_LEF)")
+	mkdir -p $(picture_dir)
+	$(call run_viewer,flow/common/layout_image.tcl,$(picture_dir),DEF_FILE=$< WIDTH=1200 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(top_MACROS),$(ASAP7_LEF)/$(m).lef) $(BANK_LEF)")
 
 doc/bank_place.png: $(bank_DIR)/place.def flow/common/layout_image.tcl
-	$(call run_viewer,flow/common/layout_image.tcl,$(bank_DIR),DEF_FILE=$< WIDTH=1000 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(bank_MACROS),$(ASAP7_LEF)/$(m).lef)")
+	mkdir -p $(picture_dir)
+	$(call run_viewer,flow/common/layout_image.tcl,$(picture_dir),DEF_FILE=$< WIDTH=1000 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(bank_MACROS),$(ASAP7_LEF)/$(m).lef)")
 
 doc/top_place.png: $(top_DIR)/place.def flow/common/layout_image.tcl
-	$(call run_viewer,flow/common/layout_image.tcl,$(top_DIR),DEF_FILE=$< WIDTH=1000 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(top_MACROS),$(ASAP7_LEF)/$(m).lef) $(BANK_LEF)")
+	mkdir -p $(picture_dir)
+	$(call run_viewer,flow/common/layout_image.tcl,$(picture_dir),DEF_FILE=$< WIDTH=1200 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(top_MACROS),$(ASAP7_LEF)/$(m).lef) $(BANK_LEF)")
 
 # physical checks of the routed levels
 include mk/checks.mk
