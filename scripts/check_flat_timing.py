@@ -93,6 +93,38 @@ def read_log(folder, script, mode, corner):
     return session
 
 
+def listing(text, heading):
+    # names that check_setup lists under one warning, two spaces in
+    match = re.search(rf"^Warning: There (?:is|are) (\d+) {heading}\.\n((?:  \S+\n)*)", text, re.M)
+    if not match:
+        return []
+    names = match.group(2).split()
+    if len(names) != int(match.group(1)):
+        raise CheckError(f"{match.group(1)} {heading.replace('?', '')} counted, {len(names)} listed")
+    return names
+
+
+def read_bounds(session):
+    text = session["text"]
+    listed_inputs = listing(text, r"input ports? missing set_input_delay")
+    listed_endpoints = listing(text, r"unconstrained endpoints?")
+
+    inputs = {port: (int(count), worst) for port, count, worst in
+              re.findall(r"^input (\S+) bounded endpoints (\d+) worst slack (\S+)$", text, re.M)}
+    if sorted(inputs) != sorted(listed_inputs):
+        raise CheckError("the inputs without input delay were not all timed against a bound")
+    session["inputs"] = {port: (count, None if worst == "none" else number(worst, f"slack from {port}"))
+                         for port, (count, worst) in inputs.items()}
+    session["unbounded_inputs"] = re.findall(r"^input (\S+) unbounded to (\S+)$", text, re.M)
+
+    bounded = re.findall(r"^endpoint (\S+) bounded from (\S+) slack (\S+)$", text, re.M)
+    unbounded = re.findall(r"^endpoint (\S+) unbounded$", text, re.M)
+    if sorted([name for name, _, _ in bounded] + unbounded) != sorted(listed_endpoints):
+        raise CheckError("the unconstrained endpoints were not all timed against a bound")
+    session["bounded_endpoints"] = [(name, start, number(slack, f"slack at {name}")) for name, start, slack in bounded]
+    session["unbounded_endpoints"] = unbounded
+
+
 def read_session(folder, mode, corner):
     session = read_log(folder, "flat_timing", mode, corner)
     text = session["text"]
@@ -100,8 +132,7 @@ def read_session(folder, mode, corner):
     session["unclocked"] = int(unclocked.group(1)) if unclocked else 0
     loops = re.search(r"There (?:is|are) (\d+) combinational loops?", text)
     session["loops"] = int(loops.group(1)) if loops else 0
-    unconstrained = re.search(r"There (?:is|are) (\d+) unconstrained endpoints?", text)
-    session["unconstrained"] = int(unconstrained.group(1)) if unconstrained else 0
+    read_bounds(session)
 
     for side in ("max", "min"):
         slack = re.search(rf"^worst slack {side} (\S+)$", text, re.M)
@@ -143,6 +174,20 @@ def timing_faults(session):
         faults.append(f"{session['unclocked']} register clock pins without a clock")
     if session["loops"]:
         faults.append(f"{session['loops']} combinational loops")
+
+    # Every path from an input without input delay must be bounded by set_max_delay, as the asynchronous
+    # inputs are. The inputs are judged beside the endpoints because check_setup lists no recovery endpoint.
+    for name in session["unbounded_endpoints"]:
+        faults.append(f"unconstrained endpoint {name}, which no set_max_delay bounds")
+    unbounded = {}
+    for port, endpoint in session["unbounded_inputs"]:
+        unbounded.setdefault(port, []).append(endpoint)
+    for port, endpoints in sorted(unbounded.items()):
+        faults.append(f"input {port} has no input delay and reaches endpoints that no set_max_delay bounds "
+                      f"({len(endpoints)}, first {endpoints[0]})")
+    for port, (count, _) in sorted(session["inputs"].items()):
+        if not count and port not in unbounded:
+            faults.append(f"input {port} has no input delay and no bounded path")
     return faults
 
 
@@ -191,8 +236,17 @@ def main():
     if sessions:
         first = sessions[0]
         print(f"banks: {', '.join(f'{name} ({count} cells)' for name, count in sorted(first['copies'].items()))}")
-        print(f"drivers without parasitics that drive nothing or are tie cells: {first['exempt']}; "
-              f"unconstrained endpoints: {first['unconstrained']} ({first['mode']} {first['corner']})")
+        print(f"drivers without parasitics that drive nothing or are tie cells: {first['exempt']}")
+        print("inputs without input delay, with their endpoints under set_max_delay and the worst slack (ps):")
+        for session in sessions:
+            bounds = "; ".join(f"{port} {count} endpoints" + ("" if worst is None else f", worst {worst:.1f}")
+                               for port, (count, worst) in sorted(session["inputs"].items()))
+            print(f"  {session['mode']:6} {session['corner']:6} {bounds or 'none'}")
+        print("endpoints without a clocked arrival, timed against set_max_delay (setup slack, ps):")
+        for session in sessions:
+            ends = [f"{name} from {start} {slack:.1f}" for name, start, slack in session["bounded_endpoints"]]
+            ends += [f"{name} unbounded" for name in session["unbounded_endpoints"]]
+            print(f"  {session['mode']:6} {session['corner']:6} {'; '.join(ends) or 'none'}")
     print("FLAT TIMING FAIL" if failed else "FLAT TIMING PASS")
     return 1 if failed else 0
 

@@ -42,6 +42,15 @@ def drop_nets(source, target):
     return dropped
 
 
+def unbound_input(text, port, sdc):
+    pattern = re.compile(r"^(set asynchronous_inputs \[get_ports \{)([^}]*)(\}\])$", re.M)
+    match = pattern.search(text)
+    if not match or port not in match.group(2).split():
+        sys.exit(f"{sdc} does not bound {port} as an asynchronous input")
+    kept = " ".join(name for name in match.group(2).split() if name != port)
+    return text[:match.start()] + match.group(1) + kept + match.group(3) + text[match.end():]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-spef", required=True)
@@ -69,6 +78,11 @@ def main():
         sys.exit(f"{arguments.sdc} sets no hold uncertainty to raise")
     (output / "hold_margin.sdc").write_text(text + "\nset_clock_uncertainty -hold 400 [all_clocks]\n")
     print(f"hold_margin.sdc: {arguments.sdc} with a hold uncertainty of 400 ps")
+
+    # the synchronized request, and then the core reset, left out of the bound on asynchronous inputs
+    for port, name in (("rt_sleep_req", "sleep_unbounded.sdc"), ("rst_n", "reset_unbounded.sdc")):
+        (output / name).write_text(unbound_input(text, port, arguments.sdc))
+        print(f"{name}: {arguments.sdc} without the set_max_delay on {port}")
 
 
 if __name__ == "__main__":
