@@ -7,6 +7,7 @@ module nfc_tb;
   localparam int SLOTS = 256;
   localparam int ENTRIES = 64;
   localparam int WALK_CYCLES = 40;
+  localparam int PEAK_SETS = 13;
   localparam int FREE = 0;
   localparam int QUEUED = 1;
   localparam int WAITING = 2;
@@ -220,6 +221,17 @@ module nfc_tb;
   logic        next_fill_beat [BANKS];
   logic [255:0] next_fill_data [BANKS];
 
+  // l1 answer order of the peak window
+  bit          way_order;
+  int          pending_way [BANKS][ENTRIES];
+  int          pending_port [BANKS][ENTRIES];
+  int          last_port [BANKS][4];
+  longint      write_start [BANKS];
+  longint      filled_start [BANKS][ENTRIES];
+  bit          filled_open [BANKS][ENTRIES];
+  int          seen_port [BANKS][64];
+  longint      seen_grant [BANKS][64];
+
   // statistics
   longint accepted_total;
   longint beats_total;
@@ -361,6 +373,113 @@ module nfc_tb;
       end
   endfunction
 
+  // port of each bank's grant, from the first beat of its line three cycles later
+  function automatic void note_port(int port, logic [63:0] mask);
+    int     slot;
+    int     bank;
+    longint grant;
+    for (int i = 63; i >= 0; i--)
+      if (mask[i])
+        slot = 64 * port + i;
+    if (mask != 64'd0 && slot_state[slot] == WAITING) begin
+      bank = slot_line[slot][1:0];
+      grant = cycle - 3;
+      seen_port[bank][grant % 64] = port;
+      seen_grant[bank][grant % 64] = grant;
+      for (int e = 0; e < ENTRIES; e++)
+        if (filled_open[bank][e] && entry_line[bank][e] == slot_line[slot])
+          filled_open[bank][e] = 0;
+    end
+  endfunction
+
+  // port of a bank in a line slot, as last seen a multiple of four slots before
+  function automatic int port_seen(int bank, longint grant);
+    for (longint back = grant - 8; back > grant - 64; back -= 8)
+      if (seen_grant[bank][back % 64] == back)
+        return seen_port[bank][back % 64];
+    return -1;
+  endfunction
+
+  // In the peak window the lines of way 2 wait on even ports and those of way 3 on odd ones. With lines for
+  // every port in every bank, the allocator grants each bank its ports in a cycle of four line slots, so a
+  // bank reads a filled line only in a slot whose port is of that line's way. For each of the two write
+  // cycles of the next line, the L1 model finds the filled lines that the bank may read then, and the way
+  // that the bank's port in that slot reads. It sends a line of a way that is safe in both cycles. A free
+  // choice goes to the way with the most lines to spare for the slots that follow, and within a way the
+  // ports alternate. Each line is written from two cycles after the line before it, or from the cycle
+  // after its credit if that is later.
+  function automatic int way_pick(int bank, int start);
+    longint first;
+    longint grant;
+    int     entry;
+    int     port;
+    int     lines;
+    int     spare [4];
+    int     chosen;
+    bit     [3:0] busy;
+    bit     [3:0] readable;
+    busy = '0;
+    first = ((write_start[bank] > cycle) ? write_start[bank] : cycle) + 2;
+    for (longint write = first; write < first + 2; write++) begin
+      grant = (write % 2 == grant_parity()) ? write : write - 1;
+      readable = '0;
+      for (int e = 0; e < ENTRIES; e++)
+        if (filled_open[bank][e] && filled_start[bank][e] + 4 <= grant)
+          readable[pending_way[bank][e]] = 1'b1;
+      port = port_seen(bank, grant);
+      for (int way = 2; way < 4; way++)
+        if (readable[way] && (port < 0 || 2 + port % 2 == way))
+          busy[way] = 1'b1;
+    end
+
+    if (busy[3:2] == 2'b00) begin
+      spare = '{default: 0};
+      lines = 0;
+      for (int e = 0; e < ENTRIES; e++)
+        if (pending_valid[bank][e] && pending_way[bank][e] >= 2) begin
+          spare[pending_way[bank][e]]++;
+          lines++;
+        end
+      grant = (first % 2 == grant_parity()) ? first : first - 1;
+      for (int k = 1; k < lines; k++) begin
+        port = port_seen(bank, grant + 2 * k);
+        if (port >= 0)
+          spare[3 - port % 2]--;
+      end
+      if (spare[2] != spare[3])
+        busy[(spare[2] > spare[3]) ? 3 : 2] = 1'b1;
+    end
+
+    chosen = -1;
+    for (int k = 0; k < ENTRIES; k++) begin
+      entry = (start + k) % ENTRIES;
+      if (pending_valid[bank][entry] && pending_due[bank][entry] <= cycle && pending_way[bank][entry] >= 2 &&
+          !busy[pending_way[bank][entry]] &&
+          (chosen < 0 || pending_port[bank][chosen] == last_port[bank][pending_way[bank][chosen]]))
+        chosen = entry;
+    end
+    if (chosen >= 0)
+      last_port[bank][pending_way[bank][chosen]] = pending_port[bank][chosen];
+    return chosen;
+  endfunction
+
+  function automatic int line_port(logic [25:0] line);
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_state[s] == WAITING && slot_line[s] == line)
+        return s / 64;
+    return -1;
+  endfunction
+
+  function automatic int grant_parity();
+    longint latest;
+    latest = 0;
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 64; i++)
+        if (seen_grant[b][i] > latest)
+          latest = seen_grant[b][i];
+    return int'(latest % 2);
+  endfunction
+
   function automatic void take_beat(int port, logic beat, logic [255:0] data, logic [63:0] mask);
     int slot;
     int first;
@@ -440,6 +559,8 @@ module nfc_tb;
         last_valid[p] = 0;
       end else if (reset_prev) begin
         if (ret_valid[p] === 1'b1) begin
+          if (ret_beat[p] === 1'b0)
+            note_port(p, ret_mask[p]);
           take_beat(p, ret_beat[p], ret_data[p], ret_mask[p]);
           beats_total++;
         end else if (ret_valid[p] !== 1'b0) begin
@@ -596,6 +717,8 @@ module nfc_tb;
             fail($sformatf("bank %0d: miss for line %h, which is resident or in flight", b, line));
 
         // while a way is invalid the miss takes it, otherwise any line of the set but its own may go
+        pending_way[b][entry] = resident_ways[b][set] < 4 ? resident_ways[b][set] : -1;
+        pending_port[b][entry] = line_port(line);
         if (resident_ways[b][set] < 4) begin
           resident_line[b][set][resident_ways[b][set]] = line;
           resident_sure[b][set][resident_ways[b][set]] = 1;
@@ -663,6 +786,8 @@ module nfc_tb;
         chosen = -1;
         if (!hold_fills[b] && credits[b] > 0) begin
           start = random_below(ENTRIES);
+          if (way_order)
+            chosen = way_pick(b, start);
           for (int k = 0; k < ENTRIES; k++) begin
             if (chosen < 0 && pending_valid[b][(start + k) % ENTRIES] && pending_due[b][(start + k) % ENTRIES] <= cycle)
               chosen = (start + k) % ENTRIES;
@@ -678,6 +803,9 @@ module nfc_tb;
           fills_total++;
           if (trips_on)
             credit_spent[b].push_back(cycle);
+          write_start[b] = ((write_start[b] > cycle) ? write_start[b] : cycle) + 2;
+          filled_start[b][chosen] = write_start[b];
+          filled_open[b][chosen] = way_order && pending_way[b][chosen] >= 2;
           if (repeat_fills[b] > 0) begin
             stray_request[b] = chosen;
             repeat_fills[b]--;
@@ -1046,6 +1174,31 @@ module nfc_tb;
     stream_busy--;
   endtask
 
+  task automatic flood_stream();
+    int  step;
+    int  next_line [BANKS];
+    bit  room;
+    stream_busy++;
+    step = 0;
+    for (int b = 0; b < BANKS; b++)
+      next_line[b] = 0;
+    while (!stream_stop) begin
+      @(negedge clk);
+      room = queues_below(2);
+      for (int p = 0; p < PORTS; p++)
+        if (free_slots(p) == 0)
+          room = 0;
+      if (!room)
+        continue;
+      for (int b = 0; b < BANKS; b++) begin
+        push_request((b + step) % PORTS, take_slot((b + next_line[b]) % PORTS), working_set[b][next_line[b] % 64]);
+        next_line[b]++;
+      end
+      step++;
+    end
+    stream_busy--;
+  endtask
+
   // tests
   task automatic test_workload();
     longint accepted_start;
@@ -1109,19 +1262,36 @@ module nfc_tb;
       hold_fills[b] = 1;
     fill_latency_min = 0;
     fill_latency_span = 0;
-    for (int i = 0; i < 32; i++)
-      for (int b = 0; b < BANKS; b++)
-        send((i + b) % PORTS, (i + b) % PORTS, make_line(b, i / 2, 'h200 + i % 2));
-    waited = 0;
-    while (pending_total() < 4 * 32 && waited < 3000) begin
-      @(negedge clk);
-      waited++;
+
+    // Ways 2 and 3 are still invalid in every set. The misses of way 2 are allocated before those of way 3, so
+    // that each takes the way that its port was chosen for. They hold 26 of the 32 entries of each bank, and
+    // the other six are left to the hits.
+    for (int way = 2; way < 4; way++) begin
+      for (int i = 0; i < PEAK_SETS; i++)
+        for (int b = 0; b < BANKS; b++)
+          send((i + b) % PORTS, 2 * ((i + b) % 2) + way % 2, make_line(b, i, 'h200 + way));
+      waited = 0;
+      while (pending_total() < BANKS * PEAK_SETS * (way - 1) && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
     end
     $display("peak window: %0d misses held before the window", pending_total());
+
+    // Hits of one waiter each fill every bank's ready lists for all four ports, and merging hits follow.
     fork
-      workload_stream(1_000_000, 1'b1);
+      flood_stream();
     join_none
     idle_cycles(100);
+    stop_streams();
+    fork
+      workload_stream(1_000_000, 1'b0);
+    join_none
+
+    // the first line is written in a cycle that starts a return
+    while ((cycle + 1) % 2 != grant_parity())
+      @(negedge clk);
+    way_order = 1;
     power_from = $realtime;
     fills_start = fills_total;
     cycle_start = cycle;
@@ -1137,11 +1307,12 @@ module nfc_tb;
     end
     span = cycle - cycle_start;
     trips_on = 0;
+    way_order = 0;
     $display("FIGURE power_from_ns %0.1f", power_from);
     $display("FIGURE power_to_ns %0.1f", $realtime);
     $display("FIGURE peak_fill_lines_per_bank_cycle %0.3f", real'(fills_total - fills_start) / real'(BANKS * span));
-    $display("peak window: %0d cycles, %0d fill lines, %0.3f beats per port and cycle", span, fills_total - fills_start,
-             real'(beats_total - beats_start) / real'(PORTS * span));
+    $display("FIGURE peak_beats_per_port_cycle %0.3f", real'(beats_total - beats_start) / real'(PORTS * span));
+    $display("peak window: %0d cycles, %0d fill lines", span, fills_total - fills_start);
 
     // the last credits of the window come back after it
     waited = 0;
@@ -2220,6 +2391,7 @@ module nfc_tb;
     fills_total = 0;
     split_beats = 0;
     strict_pairs = 0;
+    way_order = 0;
     stream_stop = 0;
     stream_busy = 0;
     miss_ready_pct = 100;
@@ -2252,6 +2424,17 @@ module nfc_tb;
         pending_due[b][e] = 0;
         entry_line[b][e] = '0;
         entry_seen[b][e] = 0;
+        pending_way[b][e] = -1;
+        pending_port[b][e] = -1;
+        filled_start[b][e] = 0;
+        filled_open[b][e] = 0;
+      end
+      write_start[b] = 0;
+      for (int w = 0; w < 4; w++)
+        last_port[b][w] = -1;
+      for (int i = 0; i < 64; i++) begin
+        seen_port[b][i] = 0;
+        seen_grant[b][i] = -1;
       end
       for (int s = 0; s < 32; s++) begin
         resident_ways[b][s] = 0;
