@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the bump map of nfc_top: supply bumps on a square grid, with the nets checkered."""
+"""Write the bump map of nfc_top: supply bumps on a square grid, with the nets checkered over the banks."""
 
 import argparse
 import os
@@ -16,7 +16,7 @@ def setting(text, name, config):
 
 def m9_straps(core_west, bank_west, bank_east, width=2.0, gap=1.0):
     """M9 straps as (net, west, east), by the rule of flow/top/pdn.tcl: VSS and VDD pairs westwards from
-    the banks' west edge, VDD_RT and VSS pairs eastwards from it."""
+    the banks' west edge, VDD_RT and VSS pairs eastwards from it, as the grid builder draws them."""
     pitch = 2 * (width + gap)
     straps = []
     pairs = int((bank_west - core_west) // pitch)
@@ -31,7 +31,9 @@ def m9_straps(core_west, bank_west, bank_east, width=2.0, gap=1.0):
         west = start + index * pitch
         straps.append(("VDD_RT", west, west + width))
         straps.append(("VSS", west + width + gap, west + 2 * width + gap))
-    return straps
+    # The grid builder leaves out the first strap of the pairs over the banks, whichever net it carries,
+    # so no bump may count on it.
+    return [strap for strap in straps if strap[1] != start]
 
 
 def main():
@@ -52,12 +54,14 @@ def main():
     bank_east = setting(text, "TOP_BANK_EAST", args.config)[0]
     half = args.pad / 2
 
-    # columns from the core's west edge, so that two fall over the top's column, as many as fit with the
-    # whole pad over the core; rows centred on the die
+    # Columns count back from the core's east edge, as many as fit with the whole pad over the core, so
+    # that the first column over the banks stands 11 um from their west ends, where the drop on VDD_RT
+    # was worst with the columns counted from the west edge. One column then falls over the top's column.
+    # Rows are centred on the die.
     core_west, core_south, core_east, core_north = setting(text, "CORE_AREA", args.config)
-    first_x = core_west + half
-    count = int((core_east - half - first_x) // args.pitch) + 1
-    columns = [first_x + index * args.pitch for index in range(count)]
+    last_x = core_east - half
+    count = int((last_x - (core_west + half)) // args.pitch) + 1
+    columns = [last_x - (count - 1 - index) * args.pitch for index in range(count)]
 
     count = int((height - args.pad) // args.pitch) + 1
     first_y = (height - (count - 1) * args.pitch) / 2
@@ -69,12 +73,15 @@ def main():
         + "; do not edit",
         "bump,net,x_um,y_um,pad_um",
     ]
+    # Over the top VDD takes rows A, C and E. Over the banks the nets are checkered from VDD_RT at row A
+    # of the first column, which puts three VDD_RT bumps beside the banks' west ends.
+    first_bank = min(index for index, x in enumerate(columns) if x >= args.column_east)
     for column, x in enumerate(columns):
         for row, y in enumerate(rows):
-            if (column + row) % 2:
-                net = "VSS"
+            if x < args.column_east:
+                net = "VSS" if row % 2 else "VDD"
             else:
-                net = "VDD" if x < args.column_east else "VDD_RT"
+                net = "VSS" if (column - first_bank + row) % 2 else "VDD_RT"
             name = f"{chr(ord('A') + row)}{column + 1}"
             lines.append(f"{name},{net},{x:.3f},{y:.3f},{args.pad:.1f}")
     with open(args.output, "w") as handle:
