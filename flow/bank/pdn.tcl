@@ -36,8 +36,10 @@ define_pdn_grid -name bank -voltage_domains CORE -pins M6
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 straps are 0.216 um wide, the next width that the kit allows above 0.12 um, at which the mask
-# macros dropped 0.802% (bank-signoff-02)
-add_pdn_stripe -grid bank -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+# macros dropped 0.802% (bank-signoff-02). At a 2.7 um pitch the channel between data macros 0 and 1,
+# which reads a beat every cycle in the peak window, dropped 0.72% on VSS (peak-window-01), so the
+# pairs stand 1.8 um apart.
+add_pdn_stripe -grid bank -layer M5 -width 0.216 -spacing 0.072 -pitch 1.8 -offset 0.3
 
 # M6 pairs are spaced so that one pair lands in the middle of each strip beside the data row and one
 # across the middle of the row, and the eight others over the macros are dropped to leave M6 to the buses.
