@@ -279,21 +279,28 @@ doc/die_layout.png: $(top_DIR)/final.gds scripts/die_picture.py
 PICTURE_WORK ?= $(CURDIR)/build/pictures
 picture_dir = $(PICTURE_WORK)/$(basename $(notdir $@))
 
+# the viewer's pictures go down to 64 colours, which keeps each under about 150 kB
+REDUCE_PICTURE ?= convert -colors 64
+
 doc/bank_layout.png: $(bank_DIR)/final.def flow/common/layout_image.tcl
 	mkdir -p $(picture_dir)
 	$(call run_viewer,flow/common/layout_image.tcl,$(picture_dir),DEF_FILE=$< WIDTH=1000 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(bank_MACROS),$(ASAP7_LEF)/$(m).lef)")
+	$(REDUCE_PICTURE) $@ PNG8:$@
 
 doc/top_layout.png: $(top_DIR)/final.def flow/common/layout_image.tcl
 	mkdir -p $(picture_dir)
 	$(call run_viewer,flow/common/layout_image.tcl,$(picture_dir),DEF_FILE=$< WIDTH=1200 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(top_MACROS),$(ASAP7_LEF)/$(m).lef) $(BANK_LEF)")
+	$(REDUCE_PICTURE) $@ PNG8:$@
 
 doc/bank_place.png: $(bank_DIR)/place.def flow/common/layout_image.tcl
 	mkdir -p $(picture_dir)
 	$(call run_viewer,flow/common/layout_image.tcl,$(picture_dir),DEF_FILE=$< WIDTH=1000 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(bank_MACROS),$(ASAP7_LEF)/$(m).lef)")
+	$(REDUCE_PICTURE) $@ PNG8:$@
 
 doc/top_place.png: $(top_DIR)/place.def flow/common/layout_image.tcl
 	mkdir -p $(picture_dir)
 	$(call run_viewer,flow/common/layout_image.tcl,$(picture_dir),DEF_FILE=$< WIDTH=1200 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(top_MACROS),$(ASAP7_LEF)/$(m).lef) $(BANK_LEF)")
+	$(REDUCE_PICTURE) $@ PNG8:$@
 
 # physical checks of the routed levels
 include mk/checks.mk
