@@ -706,3 +706,157 @@ is a sign-off run.
      - 0
      - 4,901 final
      - `release-1.0 <release-1.0.rst>`_
+   * - peak-window-01 (bench)
+     - both
+     - bc6ec7e, bench only
+     - sign-off's lock, design and bench on RTL: peak window at 0.500 fill lines per bank and cycle
+     -
+     -
+     -
+     -
+     -
+     -
+     - `peak-window-01 <peak-window-01.rst>`_
+   * - top-grid-02
+     - top
+     - 1ed42cd, layout equal to release-1.0
+     - scratch drop runs of candidate bump maps, then the new map; make final-top gave the same DEF
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top-grid-02 <top-grid-02.rst>`_
+   * - bank-signoff-10
+     - bank
+     - 1ed42cd, layout of release-1.0
+     - sign-off, FAIL: ir, 0.718% on VSS
+     - +53.8
+     - 0
+     - +4.3
+     -
+     - 0
+     - 5,044 final
+     - `peak-window-01 <peak-window-01.rst>`_
+   * - top-window-01
+     - top
+     - 1ed42cd, layout of release-1.0
+     - sign-off's function, grid, power and drop checks alone, all passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `peak-window-01 <peak-window-01.rst>`_
+   * - top-ir-probe-02
+     - top
+     - 1ed42cd, layout of release-1.0
+     - the probe: 1.36% on VDD_RT, 1.43% on VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `peak-window-01 <peak-window-01.rst>`_
+   * - bank-route-03
+     - bank
+     - fb1eef7, M5 pairs every 1.8 um
+     - routed, flow's own figures
+     - +32.3
+     - 0
+     - +7.8
+     -
+     - 0
+     -
+     - `peak-window-01 <peak-window-01.rst>`_
+   * - top-route-10
+     - top
+     - fb1eef7, on the views of bank-route-03
+     - routed, flow's own figures
+     - -0.9
+     - 0.000
+     - +10.4
+     -
+     - 0
+     -
+     - `peak-window-01 <peak-window-01.rst>`_
+   * - bank-signoff-11
+     - bank
+     - fb1eef7, M5 pairs every 1.8 um
+     - sign-off, PASS
+     - +37.7
+     - 0
+     - +6.5
+     -
+     - 0
+     - 5,035 final
+     - `peak-window-01 <peak-window-01.rst>`_
+   * - top-slack-01
+     - top
+     - fb1eef7, top laid out again on the new bank
+     - sign-off's slack check alone, passed
+     - +2.7
+     - 0
+     - +10.3
+     -
+     -
+     -
+     - `peak-window-01 <peak-window-01.rst>`_
+   * - top-signoff-07
+     - top
+     - fb1eef7, same layout
+     - sign-off, FAIL: 27 checks passed, ir failed on VDD (1.885%), the die area goal open
+     - +2.7
+     - 0
+     - +10.3
+     -
+     - 0
+     - 4,975 final
+     - `peak-window-01 <peak-window-01.rst>`_
+   * - top-ir-probe-03
+     - top
+     - fb1eef7, same layout
+     - the probe: FAIL on VDD (1.885%, as sign-off); 1.37% on VDD_RT, 1.43% on VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `peak-window-01 <peak-window-01.rst>`_
+   * - handoff-04
+     - both
+     - fb1eef7, layouts of bank-signoff-11 and top-route-10
+     - ``make handoff handoff-check``: 24 views, HANDOFF LOAD TEST PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `peak-window-01 <peak-window-01.rst>`_
+   * - top-grid-03
+     - top
+     - fb1eef7 with two VDD straps in eight on M8, scratch layout
+     - sign-off's slack and ir checks alone: slack FAIL, ir PASS (1.06% on VDD)
+     - -13.2
+     - 0.013
+     - +7.7
+     -
+     -
+     -
+     - `peak-window-01 <peak-window-01.rst>`_
+   * - top-grid-04
+     - both
+     - fb1eef7 with two VDD straps in eight on M8 and the bank's fill and miss inputs at 720 ps, scratch layouts
+     - sign-off's slack and ir checks alone on the top: both passed (0.92% on VDD)
+     - +29.8
+     - 0
+     - +6.6
+     -
+     -
+     -
+     - `peak-window-01 <peak-window-01.rst>`_

@@ -1,44 +1,46 @@
 name,figure,value
 nfc_bank,bench_beats_per_port_cycle,1
 nfc_bank,bench_hit_latency_cycles,9
-nfc_bank,bench_peak_credit_round_trip_cycles,4.81
-nfc_bank,bench_peak_fill_lines_per_bank_cycle,0.41
-nfc_bank,bench_power_from_ns,3819.7
-nfc_bank,bench_power_to_ns,3906.5
+nfc_bank,bench_peak_beats_per_port_cycle,1
+nfc_bank,bench_peak_credit_round_trip_cycles,4
+nfc_bank,bench_peak_fill_lines_per_bank_cycle,0.5
+nfc_bank,bench_power_from_ns,3808.6
+nfc_bank,bench_power_to_ns,3866.4
 nfc_bank,bench_random_beats_per_port_cycle,0.367
 nfc_bank,bench_random_requests_per_cycle,0.738
 nfc_bank,bench_requests_per_cycle,4
-nfc_bank,cell_area_um2,5044.14
+nfc_bank,cell_area_um2,5034.79
 nfc_bank,core_area_um2,16009
 nfc_bank,die_area_um2,16283.9
 nfc_bank,excepted_endpoints,0
 nfc_bank,exceptions,5
-nfc_bank,hold_slack_ns,0.004255
+nfc_bank,hold_slack_ns,0.006468
 nfc_bank,period_ns,1.111
-nfc_bank,power_mw,74.0394
-nfc_bank,setup_slack_ns,0.053778
+nfc_bank,power_mw,74.8992
+nfc_bank,setup_slack_ns,0.037736
 nfc_bank,synth_cells,30965
 nfc_bank,timed_endpoints,36369
-nfc_bank,wire_length_um,432990
+nfc_bank,wire_length_um,447665
 nfc_top,bench_beats_per_port_cycle,1
 nfc_top,bench_hit_latency_cycles,9
-nfc_top,bench_peak_credit_round_trip_cycles,4.81
-nfc_top,bench_peak_fill_lines_per_bank_cycle,0.41
-nfc_top,bench_power_from_ns,3819.7
-nfc_top,bench_power_to_ns,3906.5
+nfc_top,bench_peak_beats_per_port_cycle,1
+nfc_top,bench_peak_credit_round_trip_cycles,4
+nfc_top,bench_peak_fill_lines_per_bank_cycle,0.5
+nfc_top,bench_power_from_ns,3808.6
+nfc_top,bench_power_to_ns,3866.4
 nfc_top,bench_random_beats_per_port_cycle,0.367
 nfc_top,bench_random_requests_per_cycle,0.738
 nfc_top,bench_requests_per_cycle,4
-nfc_top,cell_area_um2,4901.34
+nfc_top,cell_area_um2,4974.55
 nfc_top,core_area_um2,84184.4
 nfc_top,die_area_um2,85460.5
 nfc_top,excepted_endpoints,666
 nfc_top,exceptions,13
-nfc_top,hold_slack_ns,0.008797
+nfc_top,hold_slack_ns,0.010265
 nfc_top,max_delays_ns,1.111
 nfc_top,period_ns,1.111
-nfc_top,power_mw,321.319
-nfc_top,setup_slack_ns,0.021363
+nfc_top,power_mw,325.208
+nfc_top,setup_slack_ns,0.00274
 nfc_top,synth_cells,27661
 nfc_top,timed_endpoints,38347
-nfc_top,wire_length_um,670238
+nfc_top,wire_length_um,686659
