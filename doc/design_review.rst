@@ -347,9 +347,11 @@ in parentheses. The last column says whether the cover exists now.
        the 74.5 mW per bank could not be tied to the required fills each
        cycle.
      - low
-     - Document only. Sustained throughput gives 0.410 fill lines per bank
-       and cycle against 0.5. Reads win over fills, so the credit round
-       trip of 4.81 cycles limits a bank to 2 / 4.81 = 0.416, and the power
-       rests on the rate that the design accepts.
-     - bench-01, peak window of ``+test=workload``
+     - The peak window was first measured at 0.410 fill lines per bank and
+       cycle (bench-01), because its filled lines were read from the ways
+       that the next fills wrote. The bench now arranges ways, ports and the
+       L1's order so that each bank reads one beat and writes one fill beat
+       in every cycle of the window, 0.500 lines a cycle, and Sustained
+       throughput gives the rate and its conditions.
+     - peak-window-01, peak window of ``+test=workload``
      - yes

@@ -13,12 +13,14 @@ block only through bumps over its area.
 The function, ports and registers are given in *Cirebon-NFC design
 specification* and *Cirebon-NFC ports and registers*, and are not repeated
 here. Each figure below names the run that gave it, as listed in the project's
-run table. The figures are those of release 1.0 (record release-1.0, commit
-15e1246), which rebuilt from a clean checkout the same layouts as top-route-09,
-byte for byte, so figures named by either run describe the same block. The
-bank is signed off (SIGNOFF PASS). The top is not: its sign-off gave SIGNOFF
-OPEN, with every check passed in the three modes and only the die-area goal
-open. The items that stay open are listed under Open items and estimates.
+run table. The figures are those of the layouts of commit fb1eef7 (runs
+bank-signoff-11, top-route-10 and top-signoff-07, record peak-window-01),
+unless a row names an earlier run whose figure these layouts did not change,
+such as the outline and the pins. The bank is signed off (SIGNOFF PASS). The
+top is not: its whole sign-off (top-signoff-07) failed the drop on VDD, 1.885%
+against the top's share of 1.7%, with every other check passed in the three
+modes and the die-area goal open. The items that stay open are listed under
+Open items and estimates.
 
 
 Outline
@@ -277,9 +279,11 @@ Bumps and supply current
 The committed bump map (``doc/bump_map.csv``) gives each bump's name, net,
 centre and pad size, and is the reference. It holds 35 bumps with 25 um pads
 at a 50 um pitch, in rows A to E (y = 23.525 to 223.525 um, centred on the
-die) and columns 1 to 7 (x = 13.58 to 313.58 um). The nets alternate as on a
-checkerboard. Columns 1 and 2 are centred over the top column and carry VDD
-and VSS. Columns 3 to 7 lie over the banks and carry VDD_RT and VSS.
+die) and columns 1 to 7 (x = 32.344 to 332.344 um, the last pad ending at
+the core's east edge). Column 1 is centred over the top column and carries
+VDD and VSS. Columns 2 to 7 lie over the banks and carry VDD_RT and VSS in
+turn, as on a checkerboard. This map replaces that of release 1.0, whose
+columns stood at x = 13.58 to 313.58 um, two of them over the column.
 
 .. list-table::
    :header-rows: 1
@@ -289,17 +293,17 @@ and VSS. Columns 3 to 7 lie over the banks and carry VDD_RT and VSS.
      - Over the column
      - Over the banks
    * - VDD
-     - 5
-     - A1, C1, E1, B2, D2
+     - 3
+     - A1, C1, E1
      -
    * - VDD_RT
-     - 13
+     - 15
      -
-     - 3, 5 and 7 in rows A, C, E, and 4 and 6 in rows B, D
+     - 2, 4 and 6 in rows A, C, E, and 3, 5 and 7 in rows B, D
    * - VSS
      - 17
-     - B1, D1, A2, C2, E2
-     - 3, 5 and 7 in rows B, D, and 4 and 6 in rows A, C, E
+     - B1, D1
+     - 2, 4 and 6 in rows B, D, and 3, 5 and 7 in rows A, C, E
 
 Under each pad lie M9 straps of two nets, VDD and VSS over the column and
 VDD_RT and VSS over the banks, so a bump must be connected to the straps of
@@ -309,10 +313,11 @@ there. The drop of the package and bumps is therefore outside the block's
 budget.
 
 The currents below are at the slow corner (0.63 V) on the peak window of the
-workload run. Each bank draws 74.0 mW (bank-signoff-09). The top's own power
-on VDD and the whole block's power on VSS come from top-signoff-06. Currents
-are power over 0.63 V (derived). The specification's IR target is set at 1.25
-times this power, which the last column gives.
+workload run, which takes one fill beat per bank and cycle. Each bank draws
+74.9 mW (bank-signoff-11). The top's own power on VDD and the whole block's
+power on VSS come from top-signoff-07. Currents are power over 0.63 V
+(derived). The specification's IR target is set at 1.25 times this power,
+which the last column gives.
 
 .. list-table::
    :header-rows: 1
@@ -324,23 +329,23 @@ times this power, which the last column gives.
      - At 1.25 times (mA)
      - Run
    * - VDD
-     - 25.2
-     - 40.0
-     - 8.0
-     - 50.0
-     - top-signoff-06
+     - 25.6
+     - 40.6
+     - 13.5
+     - 50.8
+     - top-signoff-07
    * - VDD_RT
-     - 296.0
-     - 469.8 (117.5 a bank)
-     - 36.1
-     - 587.3
-     - bank-signoff-09 (derived)
+     - 299.6
+     - 475.5 (118.9 a bank)
+     - 31.7
+     - 594.4
+     - bank-signoff-11 (derived)
    * - VSS
-     - 321
-     - 509.5
-     - 30.0
-     - 636.9
-     - top-signoff-06
+     - 325.2
+     - 516.2
+     - 30.4
+     - 645.2
+     - top-signoff-07
 
 These figures are estimates, because they rest on the configured macro power
 (see Open items and estimates). The per-bump means assume an even share,
@@ -359,32 +364,33 @@ the top.
      - Limit
      - Run
    * - bank, VDD_RT / VSS
-     - 0.52% / 0.60%
+     - 0.42% / 0.47%
      - 0.7%
-     - bank-signoff-09
+     - bank-signoff-11
    * - top, VDD
-     - 1.24% (7.81 mV, at a line-buffer macro)
+     - 1.885% (11.9 mV, at the north end of the east strip), over the limit
      - 1.7%
-     - top-signoff-06
+     - top-signoff-07
    * - top, VDD_RT
-     - 1.65% (10.4 mV, at the west end of bank 2) with each bank's current
-       spread over its pins; 0.21% (1.30 mV) in sign-off's analysis
+     - 1.37% (8.60 mV) with each bank's current spread over its pins; 0.25%
+       (1.54 mV) in sign-off's analysis
      - 1.7%
-     - top-ir-probe-01, top-signoff-06
+     - top-ir-probe-03, top-signoff-07
    * - top, VSS
-     - 1.51% (9.53 mV, at the south edge of bank 0) with each bank's current
-       spread over its pins; 0.73% (4.61 mV, in the column) in sign-off's
-       analysis
+     - 1.43% (9.04 mV) with each bank's current spread over its pins; 0.92%
+       (5.81 mV, in the column) in sign-off's analysis
      - 1.7%
-     - top-ir-probe-01, top-signoff-06
+     - top-ir-probe-03, top-signoff-07
 
 Sign-off's drop analysis draws each bank's current at one node that it joins
 through 0.001 ohm to every piece of the bank's supply pins, so its figures on
 VDD_RT and VSS are those of a bank that conducts ideally between its pins. The
-probe of top-ir-probe-01 draws the current in equal parts at every piece, and
-its figures are the ones to take for the top's grid. With the bank's own drop
-they add up to 2.17% on VDD_RT and 2.11% on VSS, against the 2.4% that the two
-shares allow at the workload's power.
+probe draws the current in equal parts at every piece, and its figures are the
+ones to take for the top's grid. With the bank's own drop they add up to
+1.79% on VDD_RT and 1.90% on VSS, against the 2.4% that the two shares allow at
+the workload's power. VDD, which only the top carries, exceeds the top's share
+at the east strip and stands in the pending list; at 1.25 times it reaches
+2.36% of the 3% that the requirements allow.
 
 
 Clock
@@ -413,26 +419,26 @@ pins.
      - Skew (ps)
      - Run
    * - SS
-     - 541.7
-     - 458.8
-     - 82.8
-     - top-route-09
+     - 562.6
+     - 481.6
+     - 81.0
+     - top-route-10
    * - TT
-     - 400.1
-     - 335.7
-     - 64.4
-     - top-route-09
+     - 411.8
+     - 354.2
+     - 57.7
+     - top-route-10
    * - FF
-     - 322.0
-     - 266.2
-     - 55.7
-     - top-route-09
+     - 326.6
+     - 277.1
+     - 49.4
+     - top-route-10
 
-At SS the latest arrival, at bank 1's beat data register, is 53.3 ps inside
+At SS the latest arrival, at bank 1's beat data register, is 32.4 ps inside
 the limit (derived). The check covers ``clk`` only, and the insertion delay of
 ``pclk`` is not measured by a project check. Sign-off's clock checks passed on
-these layouts in release-1.0: clock slew at most 52.4 ps at TT against 60 ps,
-and port-register skew at most 16.5 ps at SS against 55.6 ps.
+these layouts in top-signoff-07: clock slew at most 56.1 ps at TT
+against 60 ps, and port-register skew at most 33.5 ps at FF against 55.6 ps.
 
 The port budgets assume that the registers beyond each port see the same clock
 arrival as the port registers here. The chip's spine must therefore deliver
@@ -536,20 +542,20 @@ held constant in each timed mode, so no path from them is timed at speed.
      - Value
      - Run
    * - top, worst setup
-     - +21.4 ps (func, SS, ``fill3_valid`` into bank 3)
-     - top-route-09, sign-off's slack and electrical checks
+     - +2.7 ps (func, SS, ``fill2_beat`` into bank 2)
+     - top-signoff-07, sign-off's slack check
    * - top, worst hold
-     - +8.8 ps (FF)
-     - top-route-09, as above
+     - +10.3 ps (FF)
+     - top-signoff-07, as above
    * - flat across the hierarchy, setup / hold
-     - +19.3 ps at SS (func) / +7.6 ps at FF
-     - top-route-09
+     - +23.1 ps at SS (func) / +7.9 ps at FF
+     - top-route-10, ``make check-flat-timing``
    * - bank, worst setup / hold
-     - +57.7 ps at SS / +4.3 ps at FF
-     - bank-signoff-09
+     - +37.7 ps at SS / +6.5 ps at FF
+     - bank-signoff-11
    * - SLVT cells, whole design (bank / top)
-     - 13.3% (12.8% / 15.5%), limit 35%
-     - top-route-09
+     - 13.4% (12.7% / 16.6%), limit 35%
+     - top-route-10, ``make check-slvt``
 
 The paths through the memory macros are estimates (see Open items and
 estimates).
@@ -595,7 +601,7 @@ reset in *Cirebon-NFC ports and registers*. Three points concern the chip.
 * An APB access to a core-domain register while the core is in reset completes
   at once with ``pslverr``. The ID register stays readable.
 
-A four-state simulation of the final netlists of top-route-09 shows no
+A four-state simulation of the final netlists of top-route-10 shows no
 control output unknown in any cycle after reset (``make netsim-reset``).
 
 
@@ -695,7 +701,7 @@ unchanged in UP_RESET) and the state code in STATUS.
 The four-state netlist simulation that forces each bank output unknown while
 the banks are off, and then runs the workload and the sleep sequence, found no
 unknown at a top output, a flop or an APB read (``make netsim-off`` on the
-final netlists of top-route-09).
+final netlists of top-route-10).
 
 
 Power intent
@@ -800,7 +806,7 @@ is the timed shift mode. A load of the longest chain takes 6,097 cycles, about
 61 us (derived). Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not
 a timed mode and has not been simulated. The scan shift simulation passes
 through all nine chains, four in the bank and five at the top (``make
-netsim-scan`` on the final netlists of top-route-09).
+netsim-scan`` on the final netlists of top-route-10).
 
 Memory BIST
 -----------
@@ -815,7 +821,7 @@ given under APB registers in *Cirebon-NFC ports and registers*, and the
 sequence under BIST sequence in the design specification.
 
 BIST passed on all 50 macros in netlist simulation started over APB (``make
-netsim-bist`` on the final netlists of top-route-09). No fault is planted in
+netsim-bist`` on the final netlists of top-route-10). No fault is planted in
 that simulation. The testbench's BIST test on the RTL plants a stuck bit in
 three macros and reads the expected fail bits over APB (bench-02).
 
@@ -823,10 +829,11 @@ three macros and reads the expected fail bits over APB (bench-02).
 Open items and estimates
 ========================
 
-The top's full sign-off in release-1.0 gave SIGNOFF OPEN: 28 checks passed,
-its clock, constraint, slack, slew, IR drop and DRC checks among them, and its
-die-area goal stayed open. The bank gave SIGNOFF PASS. The block is therefore
-not signed off.
+The top's whole sign-off on these layouts (top-signoff-07) gave SIGNOFF FAIL:
+27 checks passed, its clock, constraint, slack, slew and DRC checks among
+them, its drop check failed on VDD, and its die-area goal stayed open. The
+bank gave SIGNOFF PASS (bank-signoff-11). The block is therefore not signed
+off.
 The misses that integration inherits are these.
 
 .. list-table::
@@ -867,11 +874,14 @@ to move them.
 
 Sign-off's static drop analysis reads each bank as one node joined to all of
 its supply pin pieces, an ideal conductor, so its top figures on VDD_RT and
-VSS (0.21% and 0.73%) understate the grid's drop. This stands in the pending
-list as a ``tool:`` row. The probe of top-ir-probe-01, which draws each bank's
-current at every piece of its pins, gives 1.65% and 1.51% against the top's
-share of 1.7%, which leaves 0.05% of margin on VDD_RT; the section Bumps and
-supply current above gives both.
+VSS (0.25% and 0.92%) understate the grid's drop. This stands in the pending
+list as a ``tool:`` row. The probe of top-ir-probe-03, which draws each bank's
+current at every piece of its pins, gives 1.37% and 1.43% against the top's
+share of 1.7%; the section Bumps and supply current above gives both.
+
+The top's drop on VDD is 1.885% against its share of 1.7% (top-signoff-07), at
+the north end of the east strip, which takes VDD over one M8 strap in seven
+from the column. It stands in the pending list. The top is not signed off.
 
 The testbench has known weaknesses: cases that the ports do not show, that
 only random traffic reaches, or whose outcome rests on an order or timing that
@@ -890,15 +900,14 @@ These figures are estimates:
      - The fakeram views are typical only. The constraints take them with 10%
        derates in place of 5%, and the data macro's clock-to-output time is
        218 ps in its one-corner Liberty.
-   * - power (74.0 mW a bank with 61.8 mW in its macros, bank-signoff-09),
-       the supply currents and the IR drops
+   * - power (74.9 mW a bank, bank-signoff-11), the supply currents and the
+       IR drops
      - They rest on the configured macro power (3.0 mW a 64x256, 1.5 mW a
        64x64 and 0.8 mW a 32x46 macro).
    * - the peak window's activity, and with it the power
-     - The window took 0.410 fill lines per bank and cycle in run bench-01,
-       short of the one line every two cycles of the specification's peak
-       workload, because the credit round trip limits the fill rate (see
-       Sustained throughput in the design specification).
+     - The window takes one fill beat and one data read per bank and cycle
+       (peak-window-01) with hits of one waiter each, so the line buffer is
+       idle in it (see Sustained throughput in the design specification).
 
 
 Hand-off views
@@ -909,7 +918,7 @@ Hand-off views
 level, corner or mode, size and the commit it was built from. ``make
 handoff-check`` reads every view back, each in a fresh session of the router
 or, for the GDS, in KLayout, and fails on a mismatch. The views of the
-layouts described here are built and read back in run handoff-03.
+layouts described here are built and read back in run handoff-04.
 
 .. list-table::
    :header-rows: 1
@@ -945,6 +954,6 @@ single set of extraction rules. A mode wrapper must be read after the netlist
 and its parasitics, and needs the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``).
 
-The figures in these notes belong to the layouts of release-1.0, which equal
-those of top-route-09 and bank-signoff-09, and must be taken again when the
-views are built from a later run.
+The figures in these notes belong to the layouts of commit fb1eef7
+(bank-signoff-11, top-route-10), and must be taken again when the views are
+built from a later run.

@@ -368,20 +368,31 @@ one lookup a cycle uses half of the two lanes, the data macros see one read
 a cycle out of four macros, and the mask macros see one write a cycle and
 half a closing read.
 
-A second window of the workload has all four banks streaming hits with
-waiters on several ports while the L1 answers every credit in the cycle
-after it sees it, from 32 misses per bank that it has held back. It sets the
-activity for power and static IR drop, and must be the peak window of the
-workload run. The fills of this window cannot reach one line every two
-cycles. Every filled line has waiters, so its two reads fall on the ways
-that the window's fills are written into, which are the ways of each set
-that the warm-up left invalid. Reads win over the fill buffer, so the credit
-round trip of Misses, fills and credits rises above four cycles. In run
-bench-01 the mean round trip was 4.81 cycles, which limits a bank to 2 /
-4.81 = 0.416 lines a cycle, and the window took 0.410 fill lines per bank and
-cycle over its 78 cycles, against the port's 0.5. This is the fill rate that
-the design accepts while its returns read the filled macros, and the power
-and IR figures rest on it.
+A second window of the workload, the peak window, sets the activity for
+power and static IR drop. In it every bank reads one beat and writes one
+fill beat in each cycle, which is the data array's peak, while each return
+port carries one beat a cycle. Each bank first holds 26 misses, in ways 2
+and 3 of sets 0 to 12, with the way-2 lines waiting on the even return
+ports and the way-3 lines on the odd ones. Hits with one waiter each then
+fill every bank's ready lists for all four ports, so that the allocator
+grants each bank the four ports in turn, one a line slot, and a bank reads a
+filled line only in a slot whose port matches that line's way. The L1
+answers every credit in the cycle after it sees it, and chooses among its
+held lines one whose way the bank will not read while the line is written.
+The window took 0.500 fill lines per bank and cycle, with a mean credit
+round trip of 4.00 cycles and 1.000 beats per port and cycle, over its 52
+cycles (run peak-window-01). It cannot be longer, because the held misses
+leave six entries for hits, and with 28 held misses the four entries left
+did not keep every ready list filled.
+
+The hits of the peak window have one waiter each. A hit with waiters on two
+ports finds no second port free at this load, so its second copy goes to
+the line buffer, and each replay from the buffer takes a port slot from a
+bank. The bank is then granted another port than its turn, reads a filled
+line of the way being written, and holds the fill buffer, since reads win.
+With such multicast hits the same window took 0.433 to 0.464 fill lines per
+bank and cycle (seeds 1 to 3, run peak-window-01). The peak window
+therefore gives the data array its peak and leaves the line buffer idle.
 
 ``IN_FLIGHT`` sets how far misses can be overlapped. A hit holds its entry
 for about six cycles, from its lookup to the answer on ``served_ports``. A
@@ -1382,15 +1393,37 @@ data row, the current ran 23 um on M5 to the middle of the macros and the
 bank's drop reached 2.24% (record bank-route-01). One M6 pair therefore also
 crosses the middle of the data row.
 
-The top's grid is sized for the banks' current. Each bank draws 74.5 mW at
-the workload's peak (bank-signoff-05), which is 118 mA at 0.63 V, so VDD_RT
-carries 473 mA and VSS the same plus the top's own 41 mA (25.6 mW,
-top-signoff-05). The bump map has 35 bumps at 50 um pitch with 25 um pads,
-in seven columns from the core's west edge, so that two columns fall over
-the top's column, and five rows centred on the die. The nets alternate from
-bump to bump. Over the banks that gives 13 VDD_RT and 12 VSS bumps, about
-36 mA and 39 mA a bump. Each bump feeds every M9 strap of its net that lies
-wholly under its pad.
+The bank's M5 straps, 0.216 um wide, stand in pairs every 1.8 um. At 2.7 um
+the channel between data macros 0 and 1, which holds their read logic and
+the return path's beat multiplexer, dropped 0.72% on VSS in the peak window,
+where those two ways give every hit's reads (record peak-window-01). Denser
+M5 shortens the rails' way to a strap and adds cuts across the whole
+channel, and more M6 over the data row would take tracks from the read and
+fill buses. The pairs take 24% of M5.
+
+The top's grid is sized for the banks' current. Each bank draws 74.9 mW at
+the workload's peak (bank-signoff-11), which is 119 mA at 0.63 V, so VDD_RT
+carries 476 mA and VSS the same plus the top's own 41 mA (25.6 mW,
+top-signoff-07). The bump map has 35 bumps at 50 um pitch with 25 um pads,
+in five rows centred on the die and seven columns counted back from the
+core's east edge, so that the last pad ends at the edge. One column then
+falls over the top's column and carries VDD in rows A, C and E and VSS in
+rows B and D. The six columns over the banks carry VDD_RT and VSS in turn,
+from VDD_RT in row A of the first, which stands 11 um from the banks' west
+ends. That gives 15 VDD_RT and 15 VSS bumps over the banks, about 32 mA a
+bump on each net. Each bump feeds every M9 strap of its net that lies wholly
+under its pad.
+
+The columns were first counted from the core's west edge, two of them over
+the top's column, and the first column over the banks stood 42 um from
+their west ends. With the banks' current spread over their pins the top then
+dropped 1.65% on VDD_RT at the west end of bank 2, 57 um from the nearest
+VDD_RT bump, of which the cuts down to the bank took 0.35 mV and M7 to M9
+the rest (record top-grid-02). M8 and M9 cannot be made denser, since the
+kit's rules ask for 1 um beside any edge of 1 um or more and allow at most
+2 um of width, so the bumps were moved towards the west ends instead. The
+grid builder leaves out the first M9 strap of the pairs over the banks, and
+no bump counts on it.
 
 Over the banks no top signal can use M7 to M9, so those layers carry VDD_RT
 and VSS:
@@ -1420,20 +1453,20 @@ together give 0.52 ohm/sq a net, horizontally M8 gives 1.4 ohm/sq. The
 current of a bump spreads from its pad, of radius 12.5 um, to halfway
 towards the next bumps of its net, which stand 70.7 um apart on the
 alternating grid. As a sheet of sqrt(0.52 x 1.4) = 0.85 ohm/sq, that costs
-about 36 mA x 0.85 / 2 pi x ln(35 / 12.5), or 5.0 mV (0.8%), on top of which
+about 32 mA x 0.85 / 2 pi x ln(35 / 12.5), or 4.5 mV (0.7%), on top of which
 come the vias down to M6 (derived). The grid aims at about 1.3% so that the
 repairs and the final power leave margin. VDD reaches the miss and fill gates
 in the east strip, 0.7 mA at the peak, on one M8 strap in seven.
 
 That estimate holds for a bump inside the array. The array does not reach
 every corner of the banks. The farthest point of a bank from a VDD_RT bump
-is 65.4 um away, at the west end of bank 2, and the farthest point from a
-VSS bump over the banks is 83.9 um away, at the northwest corner of bank 3
-(77.3 um with the column's VSS bumps, derived from the bump map). If a bump
-carried its whole share out to that distance, the same formula would give
-8.1 mV (1.3%) on VDD_RT and 10.0 mV (1.6%) on VSS at 39 mA (derived). It is
-a bound, not the figure of the design, because the banks draw their current
-over their whole area and the bumps near the edges carry less than the mean.
+is 62.1 um away, at the southeast corner of bank 0, and the farthest point
+from a VSS bump is 65.0 um away, at the southwest corner of bank 0 (derived
+from the bump map). If a bump carried its whole share out to that distance,
+the same formula would give 6.9 mV (1.1%) on VDD_RT and 7.6 mV (1.2%) on VSS
+(derived). It is a bound, not the figure of the design, because the banks
+draw their current over their whole area and the bumps near the edges carry
+less than the mean.
 
 The drop analysis gives each supply pin of a hardened block one node, joins
 it through 0.001 ohm to a node on every shape of the pin, and draws the
@@ -1448,7 +1481,9 @@ which the bank is not.
 Sign-off solves the grid of the final layout with M7 to M9 at 0.401 ohm/sq,
 a V6 or V7 cut at 8.2 ohm and a V8 cut at 6.3 ohm, feeds each net at the
 points of its bumps, and spreads each bank's power over the pieces of its
-supply pins (top-signoff-06):
+supply pins. On the peak window at one fill beat a cycle, with the bump map
+above and the bank's M5 pairs every 1.8 um (top-signoff-07, bank 74.9 mW,
+whole block 325 mW):
 
 .. list-table::
    :header-rows: 1
@@ -1458,23 +1493,39 @@ supply pins (top-signoff-06):
      - Limit
      - Where
    * - VDD
-     - 1.24% (7.81 mV)
+     - 1.885% (11.9 mV), over the limit
      - 1.7%
-     - line-buffer macro ``u_xbar.u_line_beat1.u_macro``, (42.7, 219.5) um
+     - bank 3's fill-data holds at the north end of the east strip, (341.9, 244.9) um
    * - VDD_RT
-     - 0.21% (1.30 mV)
+     - 0.25% (1.54 mV)
      - 1.7%
-     - ``u_bank0``, (175.2, 31.4) um
+     - ``u_bank0``
    * - VSS
-     - 0.73% (4.61 mV)
+     - 0.92% (5.81 mV)
      - 1.7%
-     - a clock buffer of the column, (24.5, 45.9) um
+     - a clock buffer of the column
+
+The east strip takes VDD only over one M8 strap in seven, about 270 um from
+the column, and the column's three VDD bumps now stand in one column at
+32.3 um. In release 1.0 two columns of bumps lay over the top's column, with
+five VDD bumps, and VDD dropped 1.24% at a line-buffer macro. The strip drew
+0.52 mW in the top's layout on the first bank views and 0.77 mW after the top
+was laid out again on the bank with denser M5, which took VDD from 1.55% to
+1.885% (record peak-window-01). With VDD on four of the column's five bumps
+VSS dropped 2.02%, and with VSS on three of them VDD dropped 1.98% (scratch
+runs on the same layout), so the column's bumps alone cannot mend it. Two
+VDD straps in eight on M8 gave 1.11% on VDD in a scratch run, with VDD_RT and
+VSS at 1.40% and 1.28% under the probe (record peak-window-01). VDD is
+carried by the top alone, so its sum at 1.25 times, 2.36%, lies within the
+3% of the requirements, but not within the top's share. It stands in the
+pending list.
 
 Sign-off's figures for VDD_RT and VSS lie well below the hand estimates
 above because of that model. A probe (``make probe-ir-pieces``, record
 top-ir-probe-01) makes each piece of the bank's supply pins a pin of its own
 in a copy of the abstract, so that each bank's current is drawn in equal
-parts at its 346 pieces, and runs sign-off's drop check alone on it:
+parts at its 346 pieces, and runs sign-off's drop check alone on it
+(top-ir-probe-03, same layout):
 
 .. list-table::
    :header-rows: 1
@@ -1482,32 +1533,33 @@ parts at its 346 pieces, and runs sign-off's drop check alone on it:
    * - Net
      - Ideal bank (sign-off)
      - Spread load (probe)
-     - With the bank's own drop (bank-signoff-09)
+     - Bank's own drop (bank-signoff-11)
+     - Sum at 1.25 times
    * - VDD_RT
-     - 0.21% (1.30 mV)
-     - 1.65% (10.4 mV), west end of bank 2
-     - 2.17%
+     - 0.25% (1.54 mV)
+     - 1.37% (8.60 mV)
+     - 0.42%
+     - 2.24%
    * - VSS
-     - 0.73% (4.61 mV)
-     - 1.51% (9.53 mV), south edge of bank 0
-     - 2.11%
+     - 0.92% (5.81 mV)
+     - 1.43% (9.04 mV)
+     - 0.47%
+     - 2.38%
+   * - VDD
+     - 1.885% (11.9 mV)
+     - 1.885% (11.9 mV)
+     -
+     - 2.36%
 
-With the load spread, the drop lands near the hand estimate: the mean over
-the pieces is 3.9 mV on both nets, and the worst exceeds the sheet bound by
-about the vias down to M6 that the bound leaves out. The top stays within its
-share of 1.7%, with 0.05% of margin on VDD_RT, and each sum stays within the
-2.4% that the shares allow at the workload's power. The aim of about 1.3% is
-not met in this model. Sign-off judges its own figures; the probe's are the
-ones that the integration notes give.
+With the load spread, the drop lands near the hand estimate, and the top
+keeps 0.33% of margin on VDD_RT and 0.27% on VSS under its share. Sign-off
+judges its own figures; the probe's are the ones that the integration notes
+give.
 
 The power rests on the macro figures of the sign-off configuration (3.0 mW
 per 64x256, 1.5 per 64x64, 0.8 per 32x46), and is an estimate, because the
-SRAM views are typical only. The peak window's fills run at the rate that
-the banks accept while they return the filled lines, 0.410 fill lines per
-bank and cycle against the one line every two cycles that fills each cycle
-would give (see Sustained throughput). The power was not scaled to that
-rate, so the drop at fills each cycle would be higher by the fills' share of
-the power, which has not been measured.
+SRAM views are typical only. The peak window takes one fill beat per bank
+and cycle (see Sustained throughput).
 
 
 Clock tree
@@ -1723,7 +1775,8 @@ RTL with ``IN_FLIGHT`` at 32 and at 64.
    * - ``+test=workload``
      - sustained workload and peak window. Prints the requests per cycle,
        the beats per port per cycle and the hit latency, the fill lines per
-       bank and cycle and the mean credit round trip of the peak window, and
+       bank and cycle, the beats per port per cycle and the mean credit round
+       trip of the peak window, and
        gives the activity for power. Its bursts need every entry of a bank at
        ``IN_FLIGHT`` 32, which covers the last-entry rule of lane 1.
    * - ``+test=random_ports``
