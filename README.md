@@ -11,24 +11,38 @@ and the APB registers, and stays on VDD. It is built in ASAP7 at 900 MHz, on a d
 ![The whole die from its GDS: the top's column at the west, the four bank stripes with their data macros, and the M9 grid over them (run top-route-09, whose layout release 1.0 rebuilt byte for byte)](doc/die_layout.png)
 
 **Release 1.0** is commit 15e1246: one `make signoff` from a clean checkout with an empty build
-folder rebuilt both levels to GDS, ran the sign-off command on each level and the project's own
-checks, and `make handoff` built the hand-off views (record `runs/release-1.0.rst`).
+folder rebuilt both levels to GDS and signed off the bank, while the top gave SIGNOFF OPEN on its
+die area alone (record `runs/release-1.0.rst`). Check out that commit and run `make signoff` and
+`make handoff` to build it again.
 
-- The bank is signed off: SIGNOFF PASS in func, iso and shift at SS, TT and FF.
-- The top is **not signed off**: SIGNOFF OPEN. Every check passed in all three modes, clock and
-  constraint checks included, except the die-area goal (85,461 um² against at most 78,000 um²).
-- The project's own checks passed (scan shift, reset, banks off, memory BIST on the netlists, flat
-  timing, clock tree, SLVT share), except the top's starting utilization (26.5% against 50%).
+Since then the peak window of the testbench takes one fill beat and one data read per bank and
+cycle, as the requirements' peak workload asks (0.410 fill lines per bank and cycle before, 0.500
+now). On that window the bank's grid needed M5 straps every 1.8 um instead of 2.7, and the bump
+map was moved east so that a column of bumps stands beside the banks' west ends. The figures below
+are those of the layouts of commit fb1eef7 (records `runs/peak-window-01.rst` and
+`runs/top-grid-02.rst`).
+
+- The bank is signed off: SIGNOFF PASS in func, iso and shift at SS, TT and FF (bank-signoff-11).
+- The top is **not signed off**: SIGNOFF FAIL (top-signoff-07). 27 checks passed in all three modes, clock and
+  constraint checks included; `ir` failed on VDD, 1.885% against 1.7%, and the die-area goal stayed
+  open. The VDD row entered `signoff/pending` after that check had run.
+- The project's own checks passed on these layouts (scan shift, reset, banks off, memory BIST on
+  the netlists, flat timing, clock tree, SLVT share), except the top's starting utilization (26.5%
+  against 50%).
 
 The die area and the top's utilization were missed by three floorplan attempts each and stay listed
 in `signoff/pending`: both are set by the width of the top's column, which about 3,250 nets cross
-at its middle. The cell counts are over their estimates at both levels. Power and static IR drop are
-estimates, because they rest on the configured macro power and the typical-only SRAM views.
-Sign-off's drop analysis takes each bank as an ideal conductor between its supply pins, so its top
-figures on VDD_RT and VSS lie well below the hand estimate. This is listed in `signoff/pending` as a
-`tool:` row, and the probe `make probe-ir-pieces`, which draws each bank's current at every piece
-of its pins, stands in: 1.65% on VDD_RT and 1.51% on VSS against 1.7% (run top-ir-probe-01). The
-testbench's known weaknesses and one bank mutant that no test can catch are listed there too.
+at its middle. The top's drop on VDD, 1.885% against its share of 1.7%, lies at the east strip,
+which takes VDD from the column over one M8 strap in seven, and is listed there too. Scratch layouts
+with two VDD straps in eight on M8 and the bank's fill inputs constrained to 720 ps dropped 0.92%
+on VDD and kept +29.8 ps of setup, and await their whole sign-off (record `runs/peak-window-01.rst`). The cell
+counts are over their estimates at both levels. Power and static IR drop are estimates, because
+they rest on the configured macro power and the typical-only SRAM views. Sign-off's drop analysis
+takes each bank as an ideal conductor between its supply pins, so its top figures on VDD_RT and
+VSS lie well below the hand estimate. This is listed in `signoff/pending` as a `tool:` row, and the
+probe `make probe-ir-pieces`, which draws each bank's current at every piece of its pins, stands
+in: 1.37% on VDD_RT and 1.43% on VSS against 1.7% (run top-ir-probe-03). The testbench's known
+weaknesses and one bank mutant that no test can catch are listed there too.
 
 ## Targets
 
@@ -37,38 +51,40 @@ Each figure names the run that measured it and the commit it was built from. Rec
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Requests accepted per cycle, sustained | at least 4.0 | 4.000 | bench `test=workload` in both sign-offs of release-1.0, 15e1246 |
+| Requests accepted per cycle, sustained | at least 4.0 | 4.000 | bench `test=workload` in bank-signoff-11 and top-signoff-07, fb1eef7 |
 | Beats per return port per cycle, sustained | at least 1.0 | 1.000 | as above |
 | Hit latency, uncontended | at most 9 cycles | 9 | as above |
-| Bank cells (estimate) | about 22,000 | 30,965 at `IN_FLIGHT` 32 (over) | release-1.0, 15e1246 |
-| Top cells (estimate) | about 17,000 | 27,661 (over) | release-1.0, 15e1246 |
-| Bank starting utilization | 53% | 53.2% | release-1.0, `make check-utilization`, 15e1246 |
-| Top starting utilization | 50% | 26.5% (missed after three attempts, wire-limited column) | release-1.0, `make check-utilization`, 15e1246 |
-| Die aspect ratio | near 1.4:1 | 1.400:1 (345.924 x 247.05 um) | release-1.0, 15e1246 |
-| Die area (goal) | bank at most 16,500 um², top at most 78,000 um² | bank 16,284 um², top 85,461 um² (missed after three attempts; the top's one open sign-off item) | release-1.0, 15e1246 |
-| Channels between banks | at most 12 um | 0.96 um | top-route-09 (same layout as release-1.0), edc35e2 |
-| Setup and hold, every mode and corner, bank | no negative slack | setup +53.8 ps (func SS), hold +4.3 ps (FF) | release-1.0, 15e1246 |
-| Setup and hold, every mode and corner, top | no negative slack | setup +21.4 ps (func SS), hold +8.8 ps (FF) | release-1.0, 15e1246 |
-| Slew, capacitance and fanout, top | within limits | no pin over, worst slew 249.1 ps at SS | release-1.0, 15e1246 |
-| Flat setup and hold across the hierarchy | no negative slack | setup +19.3 ps at SS, hold +7.6 ps at FF | release-1.0, `make check-flat-timing`, 15e1246 |
-| Flat clock insertion delay | at most 595 ps | 541.7 / 400.1 / 322.0 ps at SS / TT / FF | release-1.0, `make check-clock-tree`, 15e1246 |
-| Flat clock skew | at most 100 ps | 82.8 / 64.4 / 55.7 ps at SS / TT / FF | release-1.0, `make check-clock-tree`, 15e1246 |
-| SLVT share | at most 35% of cells | 13.3% (bank 12.8%, top 15.5%) | release-1.0, `make check-slvt`, 15e1246 |
-| Static IR drop, bank | 0.7% at workload power | 0.52% on VDD_RT, 0.60% on VSS | release-1.0, 15e1246 |
-| Static IR drop, top | 1.7% at workload power | 1.24% on VDD; 1.65% on VDD_RT and 1.51% on VSS with the banks' current spread over their pins, where sign-off's analysis, which takes each bank as an ideal conductor, gives 0.21% and 0.73% (estimates, see above) | top-ir-probe-01 (layout of release-1.0), release-1.0, 15e1246 |
-| Static IR drop, both levels | 3% at 1.25 times the peak power | 2.71% on VDD_RT, 2.64% on VSS, 1.55% on VDD (sums of the two levels times 1.25, with the probe's top figures) | release-1.0, top-ir-probe-01 |
-| DRC | no violation | 0 at both levels | release-1.0, 15e1246 |
-| Scan shift through every chain | passes | passes (4 bank chains, 5 top chains) | release-1.0, `make netsim-scan`, 15e1246 |
-| Four-state run with the banks off, then the workload | no unknown at any top output, flop or APB read | passes | release-1.0, `make netsim-off`, 15e1246 |
-| Memory BIST on all 50 macros, netlist | passes | passes | release-1.0, `make netsim-bist`, 15e1246 |
-| Line and branch coverage | at least 90% | bank 100% / 100%, top 99.7% / 99.8% (one branch of the request steering unreached) | release-1.0, 15e1246 |
-| Sign-off in func, iso and shift | SIGNOFF PASS at every level | bank SIGNOFF PASS; top SIGNOFF OPEN, on the die area alone | release-1.0, 15e1246 |
+| Peak window: fill beats per bank and cycle | one a cycle (fills each cycle) | 0.500 lines (one beat) a cycle, with one data read a cycle | as above |
+| Bank cells (estimate) | about 22,000 | 30,965 at `IN_FLIGHT` 32 (over) | bank-signoff-11, fb1eef7 |
+| Top cells (estimate) | about 17,000 | 27,661 (over) | top-signoff-07, fb1eef7 |
+| Bank starting utilization | 53% | 53.2% | top-route-10, `make check-utilization`, fb1eef7 |
+| Top starting utilization | 50% | 26.5% (missed after three attempts, wire-limited column) | top-route-10, `make check-utilization`, fb1eef7 |
+| Die aspect ratio | near 1.4:1 | 1.400:1 (345.924 x 247.05 um) | top-signoff-07, fb1eef7 |
+| Die area (goal) | bank at most 16,500 um², top at most 78,000 um² | bank 16,284 um², top 85,461 um² (missed after three attempts) | bank-signoff-11, top-signoff-07, fb1eef7 |
+| Channels between banks | at most 12 um | 0.96 um | top-route-10, fb1eef7 |
+| Setup and hold, every mode and corner, bank | no negative slack | setup +37.7 ps (func SS), hold +6.5 ps (FF) | bank-signoff-11, fb1eef7 |
+| Setup and hold, every mode and corner, top | no negative slack | setup +2.7 ps (func SS), hold +10.3 ps (FF) | top-signoff-07, fb1eef7 |
+| Slew, capacitance and fanout, top | within limits | no pin over, worst slew 299.9 ps at SS against 320 | top-signoff-07, fb1eef7 |
+| Flat setup and hold across the hierarchy | no negative slack | setup +23.1 ps at SS, hold +7.9 ps at FF | top-route-10, `make check-flat-timing`, fb1eef7 |
+| Flat clock insertion delay | at most 595 ps | 562.6 / 411.8 / 326.6 ps at SS / TT / FF | top-route-10, `make check-clock-tree`, fb1eef7 |
+| Flat clock skew | at most 100 ps | 81.0 / 57.7 / 49.4 ps at SS / TT / FF | top-route-10, `make check-clock-tree`, fb1eef7 |
+| SLVT share | at most 35% of cells | 13.4% (bank 12.7%, top 16.6%) | top-route-10, `make check-slvt`, fb1eef7 |
+| Static IR drop, bank | 0.7% at workload power | 0.42% on VDD_RT, 0.47% on VSS | bank-signoff-11, fb1eef7 |
+| Static IR drop, top | 1.7% at workload power | **1.885% on VDD (over)**; 1.37% on VDD_RT and 1.43% on VSS with the banks' current spread over their pins, where sign-off's analysis, which takes each bank as an ideal conductor, gives 0.25% and 0.92% (estimates, see above) | top-signoff-07, top-ir-probe-03, fb1eef7 |
+| Static IR drop, both levels | 3% at 1.25 times the peak power | 2.24% on VDD_RT, 2.38% on VSS, 2.36% on VDD (sums of the two levels times 1.25, with the probe's top figures) | bank-signoff-11, top-signoff-07, top-ir-probe-03, fb1eef7 |
+| DRC | no violation | 0 at both levels | bank-signoff-11, top-signoff-07, fb1eef7 |
+| Scan shift through every chain | passes | passes (4 bank chains, 5 top chains) | top-route-10, `make netsim-scan`, fb1eef7 |
+| Four-state run with the banks off, then the workload | no unknown at any top output, flop or APB read | passes | top-route-10, `make netsim-off`, fb1eef7 |
+| Memory BIST on all 50 macros, netlist | passes | passes | top-route-10, `make netsim-bist`, fb1eef7 |
+| Line and branch coverage | at least 90% | bank 100% / 100%, top 99.7% / 99.8% (one branch of the request steering unreached) | bank-signoff-11, top-signoff-07, fb1eef7 |
+| Sign-off in func, iso and shift | SIGNOFF PASS at every level | bank SIGNOFF PASS; top SIGNOFF FAIL on the drop on VDD, with the die-area goal open | bank-signoff-11, top-signoff-07, fb1eef7 |
 
 ## Building and checking
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), the sign-off
 command `signoff`, Verilator, Python 3, and the synthesis, layout, simulation and equivalence tools
-named in [tools/README.rst](tools/README.rst). `rumur` is needed for `make model` only.
+named in [tools/README.rst](tools/README.rst). `rumur` is needed for `make model` only, and
+ImageMagick's `convert` for `make pictures` only.
 
 | Command | What it does |
 |---|---|
@@ -89,7 +105,7 @@ named in [tools/README.rst](tools/README.rst). `rumur` is needed for `make model
 a `manifest.csv` that gives each file's level, corner or mode, size and the commit it was built
 from. `make handoff-check` reads every view back once, each in a fresh session of the router or, for
 the GDS, in KLayout, and fails on a mismatch. `make handoff-bad-input` shows it failing on an
-abstract that lacks a pin. The last run is part of release 1.0 (`runs/release-1.0.rst`), where both passed on the views of commit 15e1246.
+abstract that lacks a pin. Both passed on the views of commit 15e1246 in release 1.0 (`runs/release-1.0.rst`), and again on the layouts of commit fb1eef7 (run handoff-04, record `runs/peak-window-01.rst`).
 
 | View | File under `build/handoff/` | How it is made |
 |---|---|---|
