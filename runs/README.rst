@@ -816,6 +816,17 @@ is a sign-off run.
      - 0
      - 4,975 final
      - `peak-window-01 <peak-window-01.rst>`_
+   * - top-ir-04
+     - top
+     - fb1eef7, layout of top-signoff-07
+     - sign-off's drop check alone with the VDD row pending: OPEN on VDD
+     -
+     -
+     -
+     -
+     -
+     -
+     - `peak-window-01 <peak-window-01.rst>`_
    * - top-ir-probe-03
      - top
      - fb1eef7, same layout

@@ -250,6 +250,10 @@ top-ir-probe-03) gave the same VDD figure:
     FAIL  ir           2 of 3 items passed, 1304 s
             fail drop/VDD: 1.8849 % (at most 1.7), 11.9 mV at u_iso.g_hold[3].u_hold_fill_data.g_bit[253].u_clamp.u_gate (341.874, 244.89)
 
+The row ``nfc_top:ir:drop/VDD`` entered the pending list while the run went on, after its ``ir``
+check had ended. The same check alone on the same layout, with the row in place (run top-ir-04,
+``--only ir``), gave ``OPEN  ir  2 of 3 items passed``.
+
 On the release layout with the same bump map and window (top-window-01) VDD had dropped 1.55%. The
 grid and the top's own power are the same in both runs (25.3 and 25.6 mW), but in the new layout
 the east strip holds more of it, 0.77 mW against 0.52 mW, and the cells there stand 11.1 mV down

@@ -25,7 +25,8 @@ are those of the layouts of commit fb1eef7 (records `runs/peak-window-01.rst` an
 - The bank is signed off: SIGNOFF PASS in func, iso and shift at SS, TT and FF (bank-signoff-11).
 - The top is **not signed off**: SIGNOFF FAIL (top-signoff-07). 27 checks passed in all three modes, clock and
   constraint checks included; `ir` failed on VDD, 1.885% against 1.7%, and the die-area goal stayed
-  open. The VDD row entered `signoff/pending` after that check had run.
+  open. The VDD row entered `signoff/pending` after that check had run; the drop check alone, run
+  again with the row in place, gives OPEN (run top-ir-04).
 - The project's own checks passed on these layouts (scan shift, reset, banks off, memory BIST on
   the netlists, flat timing, clock tree, SLVT share), except the top's starting utilization (26.5%
   against 50%).
