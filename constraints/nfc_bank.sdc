@@ -91,8 +91,11 @@ if {![info exists ::env(SDC_NO_DRIVERS)]} {
 #   status out        600
 #
 # Miss and fill pass only the east strip's clamp or hold gate, 70 ps, on top of the 610 ps outside the die,
-# and fill_credit also the initial-credit filter, 90 ps.
-#   miss, fill in     680
+# and fill_credit also the initial-credit filter, 90 ps. The top counts its 610 ps from the clock at its
+# port registers, which the tree reaches later than the bank's registers, so the bank's margin on these
+# inputs does not carry over to the top; they take 40 ps more. At 680 ps a top missed setup by 13.2 ps on
+# a fill input (top-grid-03); at 720 ps the same grid met it (top-grid-04), both in peak-window-01.
+#   miss, fill in     720
 #   miss out          680
 #   fill_credit out   700
 #
@@ -124,7 +127,7 @@ set_output_delay {*}$core -min 0 $status
 
 # miss and fill
 set link_inputs [get_ports {miss_ready fill_valid fill_id fill_beat fill_data}]
-set_input_delay {*}$core -max 680 $link_inputs
+set_input_delay {*}$core -max 720 $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
 set misses [get_ports {miss_valid miss_addr miss_id}]
 set_output_delay {*}$core -max 680 $misses

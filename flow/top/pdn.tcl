@@ -49,10 +49,10 @@ add_pdn_stripe -grid column -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -of
 add_pdn_stripe -grid column -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 \
   -offset [expr {$bank_east + 1.6 - $core_west}] -number_of_straps 1 -nets {VDD VSS}
 
-# M8 carries VDD on one strap in seven, which keeps the strip within 1 mV of the column's drop, and
-# VDD_RT and VSS on the rest.
-add_pdn_stripe -grid column -layer M8 -width $strap_width -spacing $strap_gap -pitch [expr {7 * ($strap_width + $strap_gap)}] \
-  -offset 1.0 -nets {VDD_RT VSS VDD_RT VSS VDD_RT VSS VDD}
+# M8 carries VDD on two straps in eight and VDD_RT and VSS on three each. With one VDD strap in seven
+# and the column's three VDD bumps in one column, VDD dropped 1.885% at the east strip (peak-window-01).
+add_pdn_stripe -grid column -layer M8 -width $strap_width -spacing $strap_gap -pitch [expr {8 * ($strap_width + $strap_gap)}] \
+  -offset 1.0 -nets {VDD_RT VSS VDD VDD_RT VSS VDD_RT VSS VDD}
 
 add_pdn_stripe -grid column -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
   -offset $column_offset -number_of_straps $column_pairs -nets {VSS VDD}
