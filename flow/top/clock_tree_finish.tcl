@@ -71,6 +71,78 @@ foreach bank $delayed {
 }
 utl::info FLW 9233 "clock skew buffers on [expr {[llength $delayed] ? $delayed : "no bank"}]"
 
+# long gated leaves
+# The tree builder gave one row clock gate of the crossbar a single BUFx8 for all 36 of its registers,
+# spread over 41 um, where the other gates drive BUFx4 leaves of five to seven: at typical their clock
+# pins saw 67 ps of slew against sign-off's 60 (top-signoff-08), the next worst leaf 56 ps. A leaf with
+# more registers than the builder's own largest clusters of the free tree (30) is cut in halves along its
+# longer side until each half is within that size, and each half gets a BUFx4 at its centre, fed by the
+# leaf's buffer, so that it has the two levels that the other gated rows have.
+set leaf_limit 30
+set leaf_cell BUFx4_ASAP7_75t_L
+proc leaf_halves {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [leaf_halves [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [leaf_halves [lrange $sorted $half end] $limit]
+}
+set long_leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+      set sinks {}
+      break
+    }
+    lappend sinks $iterm
+  }
+  if {[llength $sinks] > $leaf_limit} {
+    lappend long_leaves [list [$net getName] $sinks]
+  }
+}
+set split_count 0
+foreach leaf $long_leaves {
+  lassign $leaf net_name sinks
+  set index 0
+  foreach part [leaf_halves $sinks $leaf_limit] {
+    set x 0
+    set y 0
+    set pins {}
+    foreach iterm $part {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+    }
+    set name clock_half_${net_name}_$index
+    insert_buffer -buffer_cell $leaf_cell -net [get_nets $net_name] -load_pins $pins \
+      -location [list [expr {$x / double([llength $part]) / $dbu}] [expr {$y / double([llength $part]) / $dbu}]] \
+      -buffer_name $name -net_name $name
+    incr index
+    incr split_count
+  }
+  utl::info FLW 9235 "$net_name: [llength $sinks] registers cut into $index leaves"
+}
+utl::info FLW 9236 "$split_count leaf buffers added under [llength $long_leaves] long leaves"
+
 source [file join [file dirname [info script]] .. common clock_tree_finish.tcl]
 
 # clamp strip registers
