@@ -76,10 +76,11 @@ utl::info FLW 9233 "clock skew buffers on [expr {[llength $delayed] ? $delayed :
 # spread over 41 um, where the other gates drive BUFx4 leaves of five to seven: at typical their clock
 # pins saw 67 ps of slew against sign-off's 60 (top-signoff-08), the next worst leaf 56 ps. A leaf with
 # more registers than the builder's own largest clusters of the free tree (30) is cut in halves along its
-# longer side until each half is within that size, and each half gets a BUFx4 at its centre, fed by the
-# leaf's buffer, so that it has the two levels that the other gated rows have.
+# longer side until each part is within that size. Each part gets a copy of the leaf's buffer at its
+# centre, fed from the buffer's own input, so that its registers keep the depth of the tree: a BUFx4
+# under the leaf buffer instead made those rows the latest sinks of the die, 102.4 ps of flat skew at SS
+# against 100 (check-clock-tree on commit 97d2c4f).
 set leaf_limit 30
-set leaf_cell BUFx4_ASAP7_75t_L
 proc leaf_halves {iterms limit} {
   if {[llength $iterms] <= $limit} {
     return [list $iterms]
@@ -96,6 +97,16 @@ proc leaf_halves {iterms limit} {
   set half [expr {[llength $sorted] / 2}]
   concat [leaf_halves [lrange $sorted 0 [expr {$half - 1}]] $limit] \
     [leaf_halves [lrange $sorted $half end] $limit]
+}
+proc part_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 set long_leaves {}
 foreach net [$block getNets] {
@@ -115,33 +126,39 @@ foreach net [$block getNets] {
     lappend sinks $iterm
   }
   if {[llength $sinks] > $leaf_limit} {
-    lappend long_leaves [list [$net getName] $sinks]
+    lappend long_leaves [list $net [$driver getInst] $sinks]
   }
 }
-set split_count 0
+set copies 0
 foreach leaf $long_leaves {
-  lassign $leaf net_name sinks
+  lassign $leaf net buffer sinks
+  set master [$buffer getMaster]
+  set feed [[$buffer findITerm A] getNet]
+  set parts [leaf_halves $sinks $leaf_limit]
+  # the leaf's own buffer keeps the first part and moves to its centre
+  lassign [part_centre [lindex $parts 0]] x y
+  $buffer setLocation $x $y
   set index 0
-  foreach part [leaf_halves $sinks $leaf_limit] {
-    set x 0
-    set y 0
-    set pins {}
-    foreach iterm $part {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
-    }
-    set name clock_half_${net_name}_$index
-    insert_buffer -buffer_cell $leaf_cell -net [get_nets $net_name] -load_pins $pins \
-      -location [list [expr {$x / double([llength $part]) / $dbu}] [expr {$y / double([llength $part]) / $dbu}]] \
-      -buffer_name $name -net_name $name
+  foreach part [lrange $parts 1 end] {
     incr index
-    incr split_count
+    set name [$net getName]_part$index
+    set copy [odb::dbInst_create $block $master $name]
+    set part_net [odb::dbNet_create $block $name]
+    $part_net setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [$copy findITerm Y] connect $part_net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    lassign [part_centre $part] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr copies
   }
-  utl::info FLW 9235 "$net_name: [llength $sinks] registers cut into $index leaves"
+  utl::info FLW 9235 "[$net getName]: [llength $sinks] registers cut into [llength $parts] leaves"
 }
-utl::info FLW 9236 "$split_count leaf buffers added under [llength $long_leaves] long leaves"
+utl::info FLW 9236 "$copies leaf buffer copies added beside [llength $long_leaves] long leaves"
 
 source [file join [file dirname [info script]] .. common clock_tree_finish.tcl]
 
