@@ -141,9 +141,9 @@ foreach leaf $long_leaves {
   set index 0
   foreach part [lrange $parts 1 end] {
     incr index
-    set name [$net getName]_part$index
-    set copy [odb::dbInst_create $block $master $name]
-    set part_net [odb::dbNet_create $block $name]
+    # a cell and a net never share a name, which the netlist could not hold
+    set copy [odb::dbInst_create $block $master [$buffer getName]_part$index]
+    set part_net [odb::dbNet_create $block [$net getName]_part$index]
     $part_net setSigType CLOCK
     [$copy findITerm A] connect $feed
     [$copy findITerm Y] connect $part_net
