@@ -78,7 +78,18 @@ if {$spare < -1e-6} {
   utl::error FLW 9102 "no room for the tag column: the front end is [format %.2f [expr {-$spare}]] um too long"
 }
 set widening [expr {min($spare / 2, $most_channel - $mask_channel)}]
-set mask_channel [expr {$mask_channel + floor($widening / $site_width + 1e-6) * $site_width}]
+set widening [expr {floor($widening / $site_width + 1e-6) * $site_width}]
+set mask_channel [expr {$mask_channel + $widening}]
+
+# what the mask channels cannot take goes between the tags and the masks, and past 12 um between the masks
+# and the data row, so that no gap becomes a channel wider than the limit
+set tag_side [expr {$spare - 2 * $widening + $tag_gap}]
+if {$tag_side > $most_channel + 1e-6} {
+  set front_gap [expr {$front_gap + ceil(($tag_side - $most_channel) / $site_width - 1e-6) * $site_width}]
+}
+if {$front_gap > $most_channel + 1e-6} {
+  utl::error FLW 9103 "the front end is [format %.2f [expr {$front_gap - $most_channel}]] um too short for its channels"
+}
 
 set mask_y [snap [expr {($core_south + $core_north - $mask_height) / 2}] $row_height]
 set mask_x [snap [expr {$x0 - $front_gap - 4 * $mask_width - 2 * $mask_channel - $pair_gap}] $site_width]
