@@ -302,6 +302,10 @@ doc/top_place.png: $(top_DIR)/place.def flow/common/layout_image.tcl
 	$(call run_viewer,flow/common/layout_image.tcl,$(picture_dir),DEF_FILE=$< WIDTH=1200 PNG=$(CURDIR)/$@ LEFS="$(KIT_LEFS) $(foreach m,$(top_MACROS),$(ASAP7_LEF)/$(m).lef) $(BANK_LEF)")
 	$(REDUCE_PICTURE) $@ PNG8:$@
 
+# release 1.1, the ECO of the top
+include mk/eco.mk
+$(eco_NETLIST): SYNTH_RTL_ARGS = -blackbox nfc_bank
+
 # physical checks of the routed levels
 include mk/checks.mk
 
