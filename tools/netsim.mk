@@ -2,8 +2,10 @@
 POPPY ?= poppy
 NETSIM_BANK_NETLIST ?= build/flow/bank/final.v
 NETSIM_TOP_NETLIST ?= build/flow/top/final.v
-NETSIM_DIR := $(CURDIR)/build/netsim
-NETSIM_BENCH := $(CURDIR)/tb/netlist
+NETSIM_DIR ?= $(CURDIR)/build/netsim
+# the benches come from the checkout, or from the patched copy for the ECO'd top
+NETSIM_TB_ROOT ?= $(CURDIR)
+NETSIM_BENCH = $(NETSIM_TB_ROOT)/tb/netlist
 NETSIM_THREADS ?= 4
 NETSIM_TIMEOUT ?= 600
 NETSIM_MACROS ?= 50
@@ -11,7 +13,7 @@ NETSIM_MACROS ?= 50
 # dff.v defines three flops of the sequential file a second time
 NETSIM_CELLS = $(filter-out %/dff.v,$(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)))
 NETSIM_MACRO_MODELS = $(sort $(wildcard $(CURDIR)/rtl/macros/*.v))
-NETSIM_SOURCES = $(wildcard tb/netlist/*.sv tb/netlist/*.svh scripts/netsim_*.py) tb/nfc_tb.sv $(NETSIM_MACRO_MODELS) \
+NETSIM_SOURCES = $(wildcard $(NETSIM_BENCH)/*.sv $(NETSIM_BENCH)/*.svh scripts/netsim_*.py) $(NETSIM_TB_ROOT)/tb/nfc_tb.sv $(NETSIM_MACRO_MODELS) \
   tools/netsim.mk
 NETSIM_GOOD := $(NETSIM_DIR)/netlist
 NETSIM_FAULTS := $(NETSIM_DIR)/faults
@@ -47,7 +49,7 @@ endef
 define netsim_off
 	mkdir -p $(2)
 	$(PYTHON) scripts/netsim_off.py --bank $(1)/bank.v --top $(1)/top.v --scope nfc_tb.dut --output $(2)/off_lists.svh
-	$(call netsim_run,$(2)/off_$(3).log,nfc_tb off_check,$(1)/top.v $(1)/bank.v,+incdir+$(2) +test=$(3) +off_mode=$(4) $(CURDIR)/tb/nfc_tb.sv $(NETSIM_BENCH)/off_check.sv)
+	$(call netsim_run,$(2)/off_$(3).log,nfc_tb off_check,$(1)/top.v $(1)/bank.v,+incdir+$(2) +test=$(3) +off_mode=$(4) $(NETSIM_TB_ROOT)/tb/nfc_tb.sv $(NETSIM_BENCH)/off_check.sv)
 endef
 
 define netsim_bist
