@@ -1,0 +1,641 @@
+foreach library $::env(LIBS) {
+  read_liberty $library
+}
+read_db $::env(START_DB)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(CHANGE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc microns {distance} {
+  format %.1f [expr {$distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 9301 "no instance $name in the released top"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 9302 "[$inst getName] has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] eco_[regsub -all {\W} "[$inst getName]_$pin" _]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc driver_inst {net} {
+  set driver [$net getFirstOutput]
+  expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+# start state
+set start_places {}
+set start_status {}
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# fillers out, kept for the refill
+set fillers {}
+set filler_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set filler_masters [[$inst getMaster] getName] 1
+    odb::dbInst_destroy $inst
+  }
+}
+utl::info FLW 9303 "[llength $fillers] filler cells taken out"
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+
+# leaves on the released nets
+# An input port is taken behind its port buffer, so that the new logic keeps the buffer between it and the port.
+set clock_leaves {}
+foreach register $eco_registers {
+  foreach {pin reference} [concat {*}[lindex $register 2]] {
+    if {$pin eq "CLK"} {
+      lappend clock_leaves $reference
+    }
+  }
+}
+set nets {}
+foreach leaf $eco_leaves {
+  lassign $leaf reference kind object pin
+  if {$reference in $clock_leaves} continue
+  switch $kind {
+    register - pin {
+      dict set nets $reference [pin_net [find_inst $object] $pin]
+    }
+    port {
+      set port [$block findBTerm $object]
+      if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        utl::error FLW 9304 "no net on port $object"
+      }
+      set net [$port getNet]
+      set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+      if {[$port getIoType] eq "INPUT" && [llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      dict set nets $reference $net
+    }
+    default {
+      utl::error FLW 9305 "leaf $reference of unknown kind $kind"
+    }
+  }
+}
+set touched [dict values $nets]
+set touched [lmap net $touched {$net getName}]
+
+proc net_of {reference} {
+  global nets block touched
+  if {![dict exists $nets $reference]} {
+    if {![string match eco_net_* $reference]} {
+      utl::error FLW 9306 "unresolved net $reference"
+    }
+    set net [odb::dbNet_create $block $reference]
+    dict set nets $reference $net
+  }
+  return [dict get $nets $reference]
+}
+
+# new registers, as the scan flops that the floorplan swap makes
+set new_insts {}
+set new_flops {}
+set clock_roots {}
+foreach register $eco_registers {
+  lassign $register name master pins
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+    utl::error FLW 9307 "$name: no scan twin for $master"
+  }
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavour] $name]
+  foreach {pin reference} [concat {*}$pins] {
+    if {$pin eq "CLK"} {
+      set leaf [lsearch -inline -index 0 $eco_leaves $reference]
+      if {[lindex $leaf 1] ne "port"} {
+        utl::error FLW 9308 "$name is clocked from [lrange $leaf 1 end], not from a port"
+      }
+      dict set clock_roots $name [lindex $leaf 2]
+      continue
+    }
+    [$flop findITerm $pin] connect [net_of $reference]
+  }
+  lappend new_insts $flop
+  lappend new_flops $flop
+}
+
+# cone cells
+foreach cell $eco_cells {
+  lassign $cell name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 9309 "cannot make $name ($master)"
+  }
+  foreach {pin reference} [concat {*}$pins] {
+    [$inst findITerm $pin] connect [net_of $reference]
+  }
+  lappend new_insts $inst
+}
+
+# changed registers onto their new cones
+set released_nets {}
+foreach sink $eco_sinks {
+  lassign $sink name pin reference
+  set iterm [[find_inst $name] findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [net_of $reference]
+  if {$old ne "NULL"} {
+    lappend released_nets [$old getName]
+  }
+}
+
+# released cones that drive nothing now
+set removed {}
+while {[llength $released_nets]} {
+  set net [$block findNet [lindex $released_nets 0]]
+  set released_nets [lrange $released_nets 1 end]
+  if {$net eq "NULL"} continue
+  if {[$net getBTermCount] || [llength [$net getITerms]] > 1} {
+    lappend touched [$net getName]
+    continue
+  }
+  set inst [driver_inst $net]
+  if {$inst ne "NULL"} {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch] || [string match ICG* [$master getName]]} {
+      lappend touched [$net getName]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend released_nets [[$iterm getNet] getName]
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  if {![llength [$net getITerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+set touched [lsort -unique $touched]
+utl::info FLW 9310 "[llength $removed] cells of the released cones removed"
+
+# supplies of the new cells
+set power [$block findNet VDD]
+set ground [$block findNet VSS]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    switch [$iterm getSigType] {
+      POWER { $iterm connect $power }
+      GROUND { $iterm connect $ground }
+    }
+  }
+}
+
+# first places
+# Each new cell starts at the mean of the placed cells that it connects to, taken again over a few
+# rounds, so that cells between new ones follow them.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]]} {
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus FIRM
+  }
+}
+set apb_x 0
+set apb_y 0
+set apb_count 0
+foreach inst [$block getInsts] {
+  if {[string match u_apb.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lassign [centre $inst] x y
+    incr apb_x $x
+    incr apb_y $y
+    incr apb_count
+  }
+}
+if {!$apb_count} {
+  utl::error FLW 9311 "no u_apb registers"
+}
+set places {}
+foreach inst $new_insts {
+  dict set places $inst [list [expr {$apb_x / $apb_count}] [expr {$apb_y / $apb_count}]]
+}
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $new_insts {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $places $neighbour]} {
+          lassign [dict get $places $neighbour] nx ny
+        } else {
+          lassign [centre $neighbour] nx ny
+        }
+        incr x $nx
+        incr y $ny
+        incr count
+      }
+    }
+    if {$count} {
+      dict set places $inst [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+}
+dict for {inst place} $places {
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+}
+
+# legal places for the new cells alone
+detailed_placement
+
+# clock leaves
+# A leaf is a buffer that drives flop clock pins alone, from the new flop's clock port through buffers.
+# The flow cuts leaves above 30 registers, and so does this step.
+set leaf_limit 30
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+      set sinks -1
+      break
+    }
+    incr sinks
+  }
+  if {$sinks <= 0} continue
+  set root $net
+  for {set depth 0} {$depth < 32 && ![llength [$root getBTerms]]} {incr depth} {
+    set inst [driver_inst $root]
+    if {$inst eq "NULL" || ![is_buffer $inst]} break
+    set root [[$inst findITerm A] getNet]
+  }
+  if {[llength [$root getBTerms]]} {
+    lappend leaves [list $net [$driver getInst] $sinks [[lindex [$root getBTerms] 0] getName]]
+  }
+}
+# the closest pair of flop and leaf with room goes first, so that no flop is pushed far by those before it
+set clock_report {}
+set unclocked $new_flops
+while {[llength $unclocked]} {
+  set best {}
+  foreach flop $unclocked {
+    lassign [centre $flop] x y
+    for {set index 0} {$index < [llength $leaves]} {incr index} {
+      lassign [lindex $leaves $index] net buffer sinks root
+      if {$root ne [dict get $clock_roots [$flop getName]] || $sinks >= $leaf_limit} continue
+      lassign [centre $buffer] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {![llength $best] || $distance < [lindex $best 2]} {
+        set best [list $flop $index $distance]
+      }
+    }
+  }
+  if {![llength $best]} {
+    utl::error FLW 9313 "no clock leaf with room for [llength $unclocked] new flops"
+  }
+  lassign $best flop index distance
+  lassign [lindex $leaves $index] net buffer sinks root
+  [$flop findITerm CLK] connect $net
+  lset leaves $index 2 [expr {$sinks + 1}]
+  lappend touched [$net getName]
+  lappend clock_report [list [$flop getName] [$buffer getName] [microns $distance] [expr {$sinks + 1}]]
+  set unclocked [lsearch -all -inline -not -exact $unclocked $flop]
+}
+
+# scan insertion
+# The new flops go ahead of the u_apb core-domain flop nearest to them, in a path by location from the
+# flop that feeds its scan input.
+set new_x 0
+set new_y 0
+foreach flop $new_flops {
+  lassign [centre $flop] x y
+  incr new_x $x
+  incr new_y $y
+}
+set new_x [expr {$new_x / [llength $new_flops]}]
+set new_y [expr {$new_y / [llength $new_flops]}]
+set target NULL
+foreach inst [$block getInsts] {
+  if {![string match u_apb.* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]
+      || [lsearch -exact $new_flops $inst] >= 0} continue
+  set clock [[$inst findITerm CLK] getNet]
+  if {[lsearch -exact -index 0 $leaves $clock] < 0 || [lindex [lsearch -inline -exact -index 0 $leaves $clock] 3] ne "clk"} continue
+  lassign [centre $inst] x y
+  set distance [expr {abs($x - $new_x) + abs($y - $new_y)}]
+  if {$target eq "NULL" || $distance < $target_distance} {
+    set target $inst
+    set target_distance $distance
+  }
+}
+if {$target eq "NULL"} {
+  utl::error FLW 9314 "no u_apb scan flop on the core clock"
+}
+
+# the enable is the target's, which must reach scan_en through buffers
+set enable [[$target findITerm SE] getNet]
+set net $enable
+for {set depth 0} {$depth < 32 && ![llength [$net getBTerms]]} {incr depth} {
+  set inst [driver_inst $net]
+  if {$inst eq "NULL" || ![is_buffer $inst]} break
+  set net [[$inst findITerm A] getNet]
+}
+if {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} {
+  utl::error FLW 9315 "scan enable of [$target getName] does not come from scan_en"
+}
+foreach flop $new_flops {
+  [$flop findITerm SE] connect $enable
+}
+lappend touched [$enable getName]
+
+# chain and position of the target
+set feed [[$target findITerm SI] getNet]
+set position 0
+set chain ""
+set net $feed
+for {set step 0} {$step < 100000} {incr step} {
+  if {[llength [$net getBTerms]]} {
+    set chain [[lindex [$net getBTerms] 0] getName]
+    break
+  }
+  set inst [driver_inst $net]
+  if {$inst eq "NULL"} break
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr position
+    set net [[$inst findITerm SI] getNet]
+  } elseif {[is_buffer $inst]} {
+    set net [[$inst findITerm A] getNet]
+  } else {
+    break
+  }
+}
+if {![string match scan_in* $chain]} {
+  utl::error FLW 9316 "the scan path into [$target getName] does not start at a scan input"
+}
+
+set from [driver_inst $feed]
+lassign [centre [expr {$from eq "NULL" ? $target : $from}]] x y
+set left $new_flops
+set order {}
+while {[llength $left]} {
+  set best_index 0
+  set best_distance -1
+  for {set index 0} {$index < [llength $left]} {incr index} {
+    lassign [centre [lindex $left $index]] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_index $index
+      set best_distance $distance
+    }
+  }
+  set flop [lindex $left $best_index]
+  set left [lreplace $left $best_index $best_index]
+  lappend order $flop
+  lassign [centre $flop] x y
+}
+set net $feed
+foreach flop $order {
+  [$flop findITerm SI] connect $net
+  set net [[$flop findITerm QN] getNet]
+}
+set si [$target findITerm SI]
+$si disconnect
+$si connect $net
+lappend touched [$feed getName]
+
+# new and changed nets
+set new_nets {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend new_nets [$net getName]
+    }
+  }
+}
+set routed {}
+foreach name [lsort -unique [concat $touched $new_nets]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend routed $net
+  }
+}
+
+# repair of those nets
+# A net of these that breaks a slew or capacitance limit gets its loads split by location into groups of
+# at most 16, each behind a buffer among them.
+proc violating_nets {} {
+  estimate_parasitics -placement
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set names {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+      foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin]] {
+        lappend names [get_full_name $net]
+      }
+    }
+  }
+  lsort -unique $names
+}
+
+set routed_names [lmap net $routed {$net getName}]
+set repair_buffers {}
+foreach name [violating_nets] {
+  if {$name ni $routed_names} continue
+  set net [$block findNet $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set groups [expr {([llength $loads] + 15) / 16}]
+  set loads [lsort -integer -index 1 $loads]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set part [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach load $part {
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set pins [lmap load $part {
+      set iterm [lindex $load 0]
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    set buffer_name eco_buffer_[llength $repair_buffers]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $name] -load_pins $pins \
+      -location [list [expr {$x / [llength $part] / double($dbu)}] [expr {$y / [llength $part] / double($dbu)}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set buffer [[[[lindex $part 0 0] getNet] getFirstOutput] getInst]
+    lappend repair_buffers $buffer
+    lappend new_insts $buffer
+    lappend routed [[lindex $part 0 0] getNet]
+  }
+  utl::info FLW 9317 "$name: [llength $loads] loads split behind $groups buffers"
+}
+foreach inst $repair_buffers {
+  foreach iterm [$inst getITerms] {
+    switch [$iterm getSigType] {
+      POWER { $iterm connect $power }
+      GROUND { $iterm connect $ground }
+    }
+  }
+}
+if {[llength $repair_buffers]} {
+  detailed_placement
+}
+set left_over [lmap name [violating_nets] {expr {$name in [lmap net $routed {$net getName}] ? $name : [continue]}}]
+if {[llength $left_over]} {
+  utl::error FLW 9318 "slew or capacitance still over the limit on [join $left_over {, }]"
+}
+
+# no start cell moved
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_places $name]} {
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start_places $name]} {
+      utl::error FLW 9312 "start cell $name moved"
+    }
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+check_placement -verbose
+
+# routes of the touched nets alone
+set listing [open routed_nets.txt w]
+puts $listing [join [lsort -unique [lmap net $routed {$net getName}]] \n]
+close $listing
+foreach net $routed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc route_drc.rpt -verbose 1
+
+set antenna_count [check_antennas -report_file antenna.rpt]
+if {$antenna_count > 0} {
+  utl::error FLW 9319 "$antenna_count antenna violations after the route"
+}
+
+# fillers back where no new cell stands, then the gaps
+set taken {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master x y orient
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  set free 1
+  if {[dict exists $taken [$box yMin]]} {
+    foreach span [dict get $taken [$box yMin]] {
+      if {[$box xMin] < [lindex $span 1] && [lindex $span 0] < [$box xMax]} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {!$free} {
+    odb::dbInst_destroy $inst
+    continue
+  }
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+filler_placement -prefix ECO_FILLER_ [dict keys $filler_masters]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} continue
+    switch [$iterm getSigType] {
+      POWER { $iterm connect $power }
+      GROUND { $iterm connect $ground }
+    }
+  }
+}
+utl::info FLW 9320 "$restored filler cells put back"
+check_placement -verbose
+
+# results
+set physical_only {}
+foreach library [$db getLibs] {
+  foreach master [$library getMasters] {
+    set signal 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        set signal 1
+      }
+    }
+    if {!$signal} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_db final.odb
+write_def final.def
+write_verilog -remove_cells $physical_only final.v
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef final.spef
+
+# timing of the new logic on the extracted wires
+read_spef final.spef
+report_clock_skew -clock clk
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+foreach flop $new_flops {
+  report_checks -through [get_pins [$flop getName]/D] -digits 1 -format end
+}
+
+# summary
+puts "registers added: [llength $new_flops]"
+puts "gates added: [expr {[llength $eco_cells] + [llength $repair_buffers]}] ([llength $eco_cells] from the patched cones, [llength $repair_buffers] buffers)"
+puts "cells removed: [llength $removed]"
+puts "  [join $removed {, }]"
+puts "nets rerouted: [llength [lsort -unique [lmap net $routed {$net getName}]]]"
+puts "antenna violations: $antenna_count"
+foreach row $clock_report {
+  lassign $row flop buffer distance sinks
+  puts "clock: $flop on $buffer, $distance um, $sinks sinks"
+}
+puts "scan: $chain, [llength $order] flops inserted at position $position, ahead of [$target getName]"
+puts "scan order: [join [lmap flop $order {$flop getName}] {, }]"
