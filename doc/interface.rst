@@ -346,12 +346,23 @@ reset by the core reset. Bits not listed read as 0 and ignore writes.
      - RW1C
      - 0x0000_0000
      - bits [3:0] sticky stray-fill flag of banks 0 to 3, cleared by writing
-       1
+       1, which also clears the bank's field of ERRCOUNT
    * - 0x014
      - SCRATCH
      - RW
      - 0x0000_0000
      - 32-bit scratch register
+   * - 0x018
+     - ERRCOUNT
+     - RO
+     - 0x0000_0000
+     - stray fills of banks 0 to 3 in bits [7:0], [15:8], [23:16] and
+       [31:24], one per error pulse, each saturating at 255. A field is
+       cleared together with its bank's ERROR bit. From release 1.1.
+
+A field of ERRCOUNT is nonzero exactly when the bank's ERROR bit is set. In
+release 1.0 offset 0x018 was unmapped, and an access to it completed with
+``pslverr`` 1.
 
 The sequencer state codes are 0 OFF, 1 UP_RESET, 2 UP_WALK, 3 ON, 4 DRAIN, 5
 DOWN, 6 BIST and 7 BIST_RESET.
@@ -365,7 +376,7 @@ DOWN, 6 BIST and 7 BIST_RESET.
    * - read or write of an offset not in the table, or not a multiple of
        four
      - completes with ``pslverr`` 1 and read data 0
-   * - write to ID, STATUS or BIST
+   * - write to ID, STATUS, BIST or ERRCOUNT
      - completes without error and changes nothing
    * - read of CTRL
      - returns 0 without error
@@ -589,7 +600,8 @@ specification in *Protocol model check*.
    * - a fill names an entry that is not waiting for a fill (a free entry,
        one already filled, or an identifier at or above ``IN_FLIGHT``)
      - Both beats are dropped, ``error`` pulses once, the ERROR bit of the
-       bank is set and the credit is returned.
+       bank is set, its ERRCOUNT field counts the line and the credit is
+       returned.
    * - a grant finds no eligible entry for its port
      - No beats. The top drives ``served_ports`` to 0 in the answering
        cycle.
@@ -610,7 +622,13 @@ specification in *Protocol model check*.
        and no slot receives it twice.
    * - ERROR is cleared in the cycle in which a new stray fill of that bank
        is flagged
-     - The bit stays set.
+     - The bit stays set, and the bank's ERRCOUNT field becomes 1, because
+       the fill counts as the first after the clear (release 1.1).
+   * - stray fills arrive between a read of ERRCOUNT and the write that
+       clears the bank's ERROR bit
+     - They are counted and then cleared with the field, so software that
+       reads and then clears loses them. Software that must count every
+       stray fill reads ERRCOUNT again after the clear (release 1.1).
    * - BIST_RUN is written while misses are outstanding
      - The sequence first drains with credits flowing. BIST starts only when
        all fills have arrived and all entries have been returned.

@@ -263,7 +263,11 @@ A fill whose identifier names an entry that is not waiting for a fill (a
 stray fill, including identifiers at or above ``IN_FLIGHT``) is dropped. Its
 line still leaves the buffer and returns its credit after its beat 1, and
 the bank pulses ``error`` once for the line. The top keeps a sticky flag per
-bank, shown in the ERROR register. The bank ignores ``fill_valid`` during its
+bank, shown in the ERROR register, and from release 1.1 also an 8-bit count
+of the pulses per bank, which saturates at 255 and is shown in ERRCOUNT.
+Writing 1 to a bank's ERROR bit clears both. A pulse in the cycle of that
+write sets the flag again and leaves the count at 1, so a count is nonzero
+exactly when its flag is set. The bank ignores ``fill_valid`` during its
 reset, its tag walk and BIST, and a fill ignored in this way returns no
 credit.
 
@@ -698,8 +702,8 @@ Core reset alone
 A core reset returns all core-domain flops of the top to their reset values:
 the skid buffers, the allocator and its phase flop, the crossbar, the return
 registers, the line buffer's lists, the sequencer, ``credits_given``, the
-sticky error flags and the core-domain registers. Accepted requests that
-have not been returned are discarded.
+sticky error flags and their counts, and the core-domain registers.
+Accepted requests that have not been returned are discarded.
 
 The synchronizer of ``rt_sleep_req`` is not reset, and the sequencer takes
 its reset state from the synchronized level of the request. With the request
@@ -1764,7 +1768,8 @@ there when it is switched off.
 A Python reference model follows this specification. The self-checking
 testbench of the top checks each return against it and the rules of Returns,
 on RTL and on the netlists. Its runs are these, and all twelve pass on the
-RTL with ``IN_FLIGHT`` at 32 and at 64.
+RTL with ``IN_FLIGHT`` at 32 and at 64. With the ECO of release 1.1 applied
+they pass again at both settings, on the RTL only.
 
 .. list-table::
    :header-rows: 1
@@ -1817,7 +1822,11 @@ RTL with ``IN_FLIGHT`` at 32 and at 64.
    * - ``+test=errors``
      - stray fills and APB errors, stray fills on free entries whose last
        line is still resident and read back, and fills repeated on every
-       entry
+       entry. From release 1.1 also ERRCOUNT: a count on every bank, more
+       than 255 stray fills on every bank, clearing writes swept over 28
+       offsets against a stray fill on each bank, counts kept through a
+       sleep, an access in the first cycle after a core reset and the
+       counts cleared by it, and writes to ERRCOUNT
 
 The placed bank netlist is compared with the RTL by an equivalence proof at
 every landing.
