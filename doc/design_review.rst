@@ -355,3 +355,118 @@ in parentheses. The last column says whether the cover exists now.
        throughput gives the rate and its conditions.
      - peak-window-01, peak window of ``+test=workload``
      - yes
+
+Release 1.1 ECO
+---------------
+
+The ERRCOUNT register of release 1.1, made as an ECO on the released top (*Cirebon-NFC release 1.1
+ECO*), was reviewed the same way, from the requirements, the change and the ECO's plan alone.
+Faults E1 to E10 came from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Exists
+   * - E1
+     - The 32 new flops all go on the nearest clock leaf. Their clock pins
+       and wire add about 20 fF, which takes a BUFx4 or BUFx8 leaf past
+       the 60 ps clock-pin slew limit at typical and clocks the leaf's
+       other registers up to 20 ps later at SS.
+     - high
+     - Each new flop goes on the nearest leaf that still has fewer than
+       the flow's 30 registers, so the flops are spread over several
+       leaves, and the ECO reports each touched leaf's sinks.
+     - ECO sign-off ``clocks`` and ``slack``, flat clock-tree check on the
+       ECO'd top
+     - see eco-01
+   * - E2
+     - The plan has no timing repair. Removed cone cells may include hold
+       buffers, and the new scan links join leaves that can be 30 ps apart,
+       so a hold miss at FF in shift mode is possible.
+     - medium
+     - The ECO times the touched endpoints after routing and repairs only
+       new and changed nets, with the start cells locked.
+     - ECO sign-off ``slack`` in every mode, scan shift simulation of the
+       ECO'd netlist
+     - see eco-01
+   * - E3
+     - Scan flops have an inverted output only. Taking a leaf as "the
+       register's output net" would invert every cone input if synthesis
+       used flops with a true output.
+     - medium
+     - None needed. Synthesis maps every register to DFFHQN and the scan
+       swap to SDFH, both with an inverted output, and the ECO takes each
+       leaf from the same QN pin in both netlists.
+     - ECO sign-off ``equiv`` and ``rtl``
+     - yes
+   * - E4
+     - Cone leaves on the APB input ports and the new scan enables on the
+       ``scan_en`` port net bypass the port buffers, which the electrical
+       check and the port timing rest on.
+     - medium
+     - An input port is taken behind its port buffer, and each new flop's
+       scan enable is the net that drives the scan enable of the flop
+       ahead of which it is stitched.
+     - ECO sign-off ``electrical`` and ``slack``
+     - see eco-01
+   * - E5
+     - A read of 0x018 in the first pclk cycle after the core reset ends
+       completes with ``pslverr``, while the plan said this happens only
+       while the core is in reset.
+     - medium
+     - The interface states the window in pclk cycles, and the bench
+       accepts ``pslverr`` or 0 in that cycle.
+     - ``+test=errors`` (patched bench)
+     - yes, with the weakness listed
+   * - E6
+     - The tests lack an APB reset alone with nonzero counts, a core reset
+       during a pending read of 0x018, and a read of 0x018 with the banks
+       off.
+     - medium
+     - ``+test=errors`` reads ERRCOUNT with the banks off and keeps the
+       counts through a sleep. The APB reset and the pending read are
+       listed as weaknesses, since the same handshake serves SCRATCH,
+       which both runs check.
+     - ``+test=errors``, ``+test=core_reset``, ``+test=apb_reset``
+     - partly, listed
+   * - E7
+     - Stitching the new flops ahead of a synchronizer's second stage would
+       give the first stage a second load.
+     - low
+     - The ECO refuses a synchronizer stage as the insertion point. The
+       flops go ahead of a bit of ``core_rdata``.
+     - ECO sign-off ``crossings``
+     - see eco-01
+   * - E8
+     - The plan listed ``prdata`` and ``in_transfer`` among the changed
+       registers, which do not depend on the new decode.
+     - low
+     - The changed registers are found by comparing the two netlists: the
+       32 counts, ``core_rdata``, ``hold_wdata``, ``hold_index``,
+       ``hold_write``, ``pending``, ``pready``, ``pslverr``, ``request``
+       and ``wait_for_idle``.
+     - the ECO's cone report
+     - yes
+   * - E9
+     - CI ran only the patched design's bench, so a lost saturation case
+       would pass CI.
+     - low
+     - CI runs lock, design, bench, mutants and coverage on the patched
+       design, and the patched model's self-test.
+     - ``make ci``
+     - yes
+   * - E10
+     - Stray fills between a read of ERRCOUNT and the clearing write are
+       counted and then cleared, and a check of "field nonzero iff ERROR
+       set" from two reads fails falsely when a fill lands between them.
+     - low
+     - The interface states the loss and how software avoids it. The
+       bench checks the rule only from reads with no stray fill in flight.
+     - ``+test=errors``
+     - yes, with the weakness listed

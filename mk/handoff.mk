@@ -11,7 +11,11 @@ HANDOFF_MODES := func iso shift
 handoff_libs = $(call view_libs,$(3)) $(foreach macro,$($(1)_MACROS),$(ASAP7_LIB)/$(macro).lib) \
   $(if $(filter top,$(1)),$(BANK_VIEWS)/nfc_bank_$(2).lib)
 
-HANDOFF_INPUTS := $(top_DIR)/final.def $(bank_DIR)/final.def $(BANK_VIEW_FILES) $(top_SDC) $(bank_SDC) \
+# release 1.1 hands off the ECO'd top
+HANDOFF_TOP_DIR ?= $(eco_DIR)
+HANDOFF_TOP_DB ?= $(eco_LAYOUT)/final.odb
+
+HANDOFF_INPUTS := $(HANDOFF_TOP_DIR)/final.def $(HANDOFF_TOP_DIR)/final.gds $(bank_DIR)/final.def $(BANK_VIEW_FILES) $(top_SDC) $(bank_SDC) \
   upf/nfc_top.upf doc/bump_map.csv flow/handoff/top_views.tcl scripts/handoff.py
 
 # The top's constraints give every input its driving cell, which the timing view would count into each
@@ -20,8 +24,8 @@ TOP_NO_DRIVERS := $(HANDOFF_WORK)/nfc_top_no_drivers.sdc
 
 # one corner of the top's views: $(1) view corner, $(2) kit corner, $(3) more variables
 define top_view_session
-$(call run_router_script,flow/handoff/top_views.tcl,$(HANDOFF_WORK)/top_$(1),TOP_DB=$(top_RESULTS)/6_final.odb \
-  TOP_SPEF=$(top_DIR)/final.spef TOP_SDC=$(TOP_NO_DRIVERS) VIEW_CORNER=$(1) VIEW_LIB=$(HANDOFF_WORK)/nfc_top_$(1).lib \
+$(call run_router_script,flow/handoff/top_views.tcl,$(HANDOFF_WORK)/top_$(1),TOP_DB=$(HANDOFF_TOP_DB) \
+  TOP_SPEF=$(HANDOFF_TOP_DIR)/final.spef TOP_SDC=$(TOP_NO_DRIVERS) VIEW_CORNER=$(1) VIEW_LIB=$(HANDOFF_WORK)/nfc_top_$(1).lib \
   LIBS="$(call handoff_libs,top,$(1),$(2))" $(3))
 
 endef
@@ -37,11 +41,11 @@ handoff: $(HANDOFF)/manifest.csv
 $(HANDOFF)/manifest.csv: $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	cp $(top_DIR)/final.gds $(HANDOFF)/nfc_top.gds
+	cp $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF)/nfc_top.gds
 	cp $(bank_DIR)/final.gds $(HANDOFF)/nfc_bank.gds
-	cp $(top_DIR)/final.v $(HANDOFF)/nfc_top.v
+	cp $(HANDOFF_TOP_DIR)/final.v $(HANDOFF)/nfc_top.v
 	cp $(bank_DIR)/final.v $(HANDOFF)/nfc_bank.v
-	cp $(top_DIR)/final.spef $(HANDOFF)/nfc_top.spef
+	cp $(HANDOFF_TOP_DIR)/final.spef $(HANDOFF)/nfc_top.spef
 	cp $(bank_DIR)/final.spef $(HANDOFF)/nfc_bank.spef
 	cp upf/nfc_top.upf $(HANDOFF)/nfc_top.upf
 	cp doc/bump_map.csv $(HANDOFF)/bump_map.csv
