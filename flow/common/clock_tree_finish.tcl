@@ -57,6 +57,20 @@ foreach split $splits {
     utl::error FLW 9211 "no new leaf buffer on [[lindex $iterms 0] getName]"
   }
   $group addInst $buffer
+
+  # The group's buffer takes the leaf buffer's input, beside it in depth, since as a further level it
+  # clocked the pin channel's registers about 45 ps after the rest of the bank at SS, which broke the
+  # flat skew of 100 ps (128.9 ps on the layouts of 8210311).
+  set leaf_buffer [[[$block findNet $net_name] getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $parent
+  if {[llength [[$block findNet $net_name] getITerms]] == 1} {
+    set leaf_net [$block findNet $net_name]
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf_net
+  }
 }
 utl::info FLW 9210 "[llength $splits] clock leaf buffers added inside the groups of their registers"
 

@@ -53,9 +53,14 @@ export CAP_MARGIN = 20
 # clock tree from the southwest corner
 # The banks' views carry their own insertion delay, against which the tree is balanced, and each bank's
 # clock pin is then delayed as far as its fill inputs need.
+# Clusters of 30 registers at most: with the builder's own limit of 64, 55 of the 64 line-buffer row gates
+# drove all 36 of their registers through one leaf, which broke the clock slew limit, and cutting those
+# leaves after the tree loaded each ICGx1 with two distant buffers and clocked the rows up to 48 ps after
+# the rest of the top (591.6 ps flat at SS, 132.0 ps of skew).
 export LEVEL_SDC := $(SDC_FILE)
 export PRE_CTS_TCL = $(DESIGN_HOME)/common/clock_tree_prepare.tcl
-export CTS_ARGS = -max_skew 30 -max_slew 70 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export CTS_ARGS = -max_skew 30 -max_slew 70 -sink_clustering_size 30 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_HOME)/top/clock_tree_finish.tcl
 
