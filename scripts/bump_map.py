@@ -14,9 +14,10 @@ def setting(text, name, config):
     return [float(value) for value in found.group(1).split()]
 
 
-def m9_straps(core_west, bank_west, bank_east, width=2.0, gap=1.0):
+def m9_straps(core_west, core_east, bank_west, bank_east, width=2.0, gap=1.0):
     """M9 straps as (net, west, east), by the rule of flow/top/pdn.tcl: VSS and VDD pairs westwards from
-    the banks' west edge, VDD_RT and VSS pairs eastwards from it, as the grid builder draws them."""
+    the banks' west edge, VDD_RT and VSS pairs eastwards from it, as the grid builder draws them, and
+    one VDD strap over the middle of the east strip."""
     pitch = 2 * (width + gap)
     straps = []
     pairs = int((bank_west - core_west) // pitch)
@@ -31,6 +32,8 @@ def m9_straps(core_west, bank_west, bank_east, width=2.0, gap=1.0):
         west = start + index * pitch
         straps.append(("VDD_RT", west, west + width))
         straps.append(("VSS", west + width + gap, west + 2 * width + gap))
+    middle = (bank_east + core_east) / 2
+    straps.append(("VDD", middle - width / 2, middle + width / 2))
     # The grid builder leaves out the first strap of the pairs over the banks, whichever net it carries,
     # so no bump may count on it.
     return [strap for strap in straps if strap[1] != start]
@@ -74,12 +77,15 @@ def main():
         "bump,net,x_um,y_um,pad_um",
     ]
     # Over the top VDD takes rows A, C and E. Over the banks the nets are checkered from VDD_RT at row A
-    # of the first column, which puts three VDD_RT bumps beside the banks' west ends.
+    # of the first column, which puts three VDD_RT bumps beside the banks' west ends. The middle bump of
+    # the last column carries VDD, the east strip's only feed, since no VDD strap crosses the banks.
     first_bank = min(index for index, x in enumerate(columns) if x >= args.column_east)
     for column, x in enumerate(columns):
         for row, y in enumerate(rows):
             if x < args.column_east:
                 net = "VSS" if row % 2 else "VDD"
+            elif column == len(columns) - 1 and row == len(rows) // 2:
+                net = "VDD"
             else:
                 net = "VSS" if (column - first_bank + row) % 2 else "VDD_RT"
             name = f"{chr(ord('A') + row)}{column + 1}"
@@ -90,7 +96,7 @@ def main():
     # Each bump feeds every M9 strap of its net that lies wholly under its pad, over the pad's height, as
     # points 1.6 um apart along the strap's middle.
     if args.sources:
-        straps = m9_straps(core_west, args.column_east, bank_east)
+        straps = m9_straps(core_west, core_east, args.column_east, bank_east)
         points = {}
         for line in lines[2:]:
             name, net, x, y, _ = line.split(",")

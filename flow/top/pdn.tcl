@@ -9,8 +9,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_RT
 
 # upper straps
-# Over the banks no top signal can use M7 to M9, so those layers carry VDD_RT and VSS there, with a
-# share of M8 for VDD, which reaches the miss and fill gates in the east strip only over the banks.
+# Over the banks no top signal can use M7 to M9, so those layers carry VDD_RT and VSS there.
 # M8 and M9 straps are 2 um wide, the widest that the kit allows, with the 1 um spacing that width needs.
 set strap_width 2.0
 set strap_gap 1.0
@@ -49,10 +48,11 @@ add_pdn_stripe -grid column -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -of
 add_pdn_stripe -grid column -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 \
   -offset [expr {$bank_east + 1.6 - $core_west}] -number_of_straps 1 -nets {VDD VSS}
 
-# M8 carries VDD on two straps in eight and VDD_RT and VSS on three each. With one VDD strap in seven
-# and the column's three VDD bumps in one column, VDD dropped 1.885% at the east strip (peak-window-01).
-add_pdn_stripe -grid column -layer M8 -width $strap_width -spacing $strap_gap -pitch [expr {8 * ($strap_width + $strap_gap)}] \
-  -offset 1.0 -nets {VDD_RT VSS VDD VDD_RT VSS VDD_RT VSS VDD}
+# M8 carries VDD_RT and VSS in turn, and VDD takes the VDD_RT tracks west and east of the banks
+# (pdn_post.tcl). With two VDD straps in eight across the banks the probe of the spread bank load
+# gave 1.56% on VDD_RT at the north edge of bank 3 (make probe-ir-pieces on 8210311).
+add_pdn_stripe -grid column -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
+  -offset 1.0 -nets {VDD_RT VSS}
 
 add_pdn_stripe -grid column -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
   -offset $column_offset -number_of_straps $column_pairs -nets {VSS VDD}
