@@ -440,7 +440,8 @@ Faults E1 to E10 came from that review.
        give the first stage a second load.
      - low
      - The ECO refuses a synchronizer stage as the insertion point. The
-       flops go ahead of a bit of ``core_rdata``.
+       flops go ahead of an APB register of the
+       core clock.
      - ECO sign-off ``crossings``
      - see eco-01
    * - E8

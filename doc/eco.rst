@@ -54,8 +54,8 @@ query:
 3. The new cells are placed in free rows near the APB logic with every start cell locked, and the
    script checks afterwards that no start cell moved.
 4. Each new count register is a scan flop on the nearest clock leaf that has fewer than 30
-   registers, the flow's limit for a leaf, and the 32 are stitched by location into top chain 1
-   ahead of a bit of ``core_rdata``, never at a synchronizer stage. Their scan enable is the net of
+   registers, the flow's limit for a leaf, and the 32 are stitched by location into a top chain of
+   the core clock ahead of an APB register, never at a synchronizer stage. Their scan enable is the net of
    the flop that follows them.
 5. Only the new and changed nets are routed, incrementally. Filler cells are put back, antennas
    are checked, and the script writes the database, DEF, netlist and parasitics. The GDS is merged

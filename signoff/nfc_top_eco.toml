@@ -1,4 +1,4 @@
-include = ["signoff/nfc_top.limits.toml", "signoff/nfc_top.sources.toml"]
+include = ["signoff/nfc_top.limits.toml", "signoff/nfc_top.sources.toml", "signoff/nfc_top_eco.removed.toml"]
 design = "build/eco/design.json"
 patience = 4
 
@@ -11,8 +11,6 @@ gds = "build/flow/eco/final.gds"
 [frozen]
 start = "build/flow/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_apb.*"]
-reason = "the ECO replaces the logic cones of the APB block's changed registers, so cells of the released cones that no longer drive anything are removed; no other start cell is moved or removed"
 
 # the change's size: 32 count registers with their increment, saturation and clear, the read path of
 # the core-domain registers and the address decode

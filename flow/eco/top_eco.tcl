@@ -1,10 +1,14 @@
-foreach library $::env(LIBS) {
-  read_liberty $library
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $library
+  }
 }
 read_db $::env(START_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(CHANGE)
+set_dont_use $::env(DONT_USE)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -47,6 +51,21 @@ proc driver_inst {net} {
 
 proc is_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc is_synchronizer {inst} {
+  regexp {\.(first|second)_stage} [$inst getName]
+}
+
+# start timing, on the released wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+set start_slack {}
+foreach pin [all_registers -data_pins] {
+  dict set start_slack [get_full_name $pin] [list [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+set start_arrival {}
+foreach pin [all_registers -clock_pins] {
+  dict set start_arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
 }
 
 # start state
@@ -275,7 +294,11 @@ dict for {inst place} $places {
 }
 
 # legal places for the new cells alone
+# Eight free sites on each side spread the new cells over about twice the area. Packed tight, their
+# routes pushed 278 untouched neighbours aside in the detailed route (nets_rerouted 1,055 in sign-off).
+set_placement_padding -instances $new_insts -left 8 -right 8
 detailed_placement
+set_placement_padding -instances $new_insts -left 0 -right 0
 
 # clock leaves
 # A leaf is a buffer that drives flop clock pins alone, from the new flop's clock port through buffers.
@@ -307,6 +330,7 @@ foreach net [$block getNets] {
 }
 # the closest pair of flop and leaf with room goes first, so that no flop is pushed far by those before it
 set clock_report {}
+set touched_leaves {}
 set unclocked $new_flops
 while {[llength $unclocked]} {
   set best {}
@@ -327,6 +351,9 @@ while {[llength $unclocked]} {
   }
   lassign $best flop index distance
   lassign [lindex $leaves $index] net buffer sinks root
+  if {![dict exists $touched_leaves $net]} {
+    dict set touched_leaves $net [list $buffer $sinks]
+  }
   [$flop findITerm CLK] connect $net
   lset leaves $index 2 [expr {$sinks + 1}]
   lappend touched [$net getName]
@@ -349,7 +376,7 @@ set new_y [expr {$new_y / [llength $new_flops]}]
 set target NULL
 foreach inst [$block getInsts] {
   if {![string match u_apb.* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]
-      || [lsearch -exact $new_flops $inst] >= 0} continue
+      || [lsearch -exact $new_flops $inst] >= 0 || [is_synchronizer $inst]} continue
   set clock [[$inst findITerm CLK] getNet]
   if {[lsearch -exact -index 0 $leaves $clock] < 0 || [lindex [lsearch -inline -exact -index 0 $leaves $clock] 3] ne "clk"} continue
   lassign [centre $inst] x y
@@ -405,6 +432,11 @@ if {![string match scan_in* $chain]} {
 }
 
 set from [driver_inst $feed]
+foreach flop [list $target $from] {
+  if {$flop ne "NULL" && [is_synchronizer $flop]} {
+    utl::error FLW 9321 "scan insertion next to synchronizer stage [$flop getName]"
+  }
+}
 lassign [centre [expr {$from eq "NULL" ? $target : $from}]] x y
 set left $new_flops
 set order {}
@@ -452,9 +484,52 @@ foreach name [lsort -unique [concat $touched $new_nets]] {
   }
 }
 
-# repair of those nets
-# A net of these that breaks a slew or capacitance limit gets its loads split by location into groups of
-# at most 16, each behind a buffer among them.
+# hold and setup on the touched endpoints
+# These are the endpoints behind the new and changed nets, and the registers of the touched clock leaves
+# with what they launch into. An endpoint misses when it fails and is new or worse than at the start.
+proc touched_endpoints {} {
+  global routed touched_leaves
+  set drivers {}
+  foreach net $routed {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+  set ends {}
+  foreach net [dict keys $touched_leaves] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [sta::db_to_sta_inst [$iterm getInst]]
+        lappend ends {*}[get_pins -of_objects $inst -filter "direction == input"]
+        lappend drivers {*}[get_pins -of_objects $inst -filter "direction == output"]
+      }
+    }
+  }
+  lappend ends {*}[get_fanout -from $drivers -endpoints_only]
+  set unique {}
+  foreach pin $ends {
+    if {[get_property $pin is_register_clock] || [get_property $pin is_port]} continue
+    dict set unique [get_full_name $pin] $pin
+  }
+  return $unique
+}
+
+proc timing_misses {} {
+  global start_slack
+  set misses {}
+  dict for {name pin} [touched_endpoints] {
+    foreach check {setup hold} property {slack_max slack_min} index {0 1} {
+      set slack [get_property $pin $property]
+      if {$slack eq "" || $slack >= 0} continue
+      if {[dict exists $start_slack $name] && $slack >= [lindex [dict get $start_slack $name] $index] - 1.0} continue
+      lappend misses [list $check $name $slack]
+    }
+  }
+  return $misses
+}
+
 proc violating_nets {} {
   estimate_parasitics -placement
   with_output_to_variable report {
@@ -471,55 +546,62 @@ proc violating_nets {} {
   lsort -unique $names
 }
 
+# repair of those nets
+# Start cells and the nets that the ECO leaves alone are held, so that repair sizes only new cells and
+# buffers only new or changed nets.
+set repair_cells {}
 set routed_names [lmap net $routed {$net getName}]
-set repair_buffers {}
-foreach name [violating_nets] {
-  if {$name ni $routed_names} continue
-  set net [$block findNet $name]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-    }
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
   }
-  set groups [expr {([llength $loads] + 15) / 16}]
-  set loads [lsort -integer -index 1 $loads]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set part [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set x 0
-    set y 0
-    foreach load $part {
-      incr x [lindex $load 1]
-      incr y [lindex $load 2]
-    }
-    set pins [lmap load $part {
-      set iterm [lindex $load 0]
-      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]
-    set buffer_name eco_buffer_[llength $repair_buffers]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $name] -load_pins $pins \
-      -location [list [expr {$x / [llength $part] / double($dbu)}] [expr {$y / [llength $part] / double($dbu)}]] \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net
-    set buffer [[[[lindex $part 0 0] getNet] getFirstOutput] getInst]
-    lappend repair_buffers $buffer
-    lappend new_insts $buffer
-    lappend routed [[lindex $part 0 0] getNet]
-  }
-  utl::info FLW 9317 "$name: [llength $loads] loads split behind $groups buffers"
 }
-foreach inst $repair_buffers {
-  foreach iterm [$inst getITerms] {
-    switch [$iterm getSigType] {
-      POWER { $iterm connect $power }
-      GROUND { $iterm connect $ground }
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getName] ni $routed_names && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 20
+estimate_parasitics -placement
+set placed_misses [timing_misses]
+foreach miss $placed_misses {
+  utl::info FLW 9322 "before repair: [lindex $miss 0] [lindex $miss 1] [format %.1f [lindex $miss 2]] ps"
+}
+if {[llength $placed_misses]} {
+  repair_timing -setup -hold -hold_margin 10 -skip_cell_moves
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]] && [lsearch -exact $new_insts $inst] < 0} {
+    lappend repair_cells $inst
+    lappend new_insts $inst
+    foreach iterm [$inst getITerms] {
+      switch [$iterm getSigType] {
+        POWER { $iterm connect $power }
+        GROUND { $iterm connect $ground }
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $routed_names} {
+        lappend routed $net
+        lappend routed_names [$net getName]
+      }
     }
   }
 }
-if {[llength $repair_buffers]} {
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+if {[llength $repair_cells]} {
   detailed_placement
 }
+utl::info FLW 9323 "[llength $repair_cells] cells added by repair"
 set left_over [lmap name [violating_nets] {expr {$name in [lmap net $routed {$net getName}] ? $name : [continue]}}]
 if {[llength $left_over]} {
   utl::error FLW 9318 "slew or capacitance still over the limit on [join $left_over {, }]"
@@ -547,7 +629,29 @@ foreach net $routed {
   }
 }
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc route_drc.rpt -verbose 1
+
+# The released nets are routed first for the router, so that they give way last. Without that the new
+# routes pushed 187 untouched nets aside even with the padding.
+set routed_set {}
+foreach net $routed {
+  dict set routed_set [$net getName] 1
+}
+set standing {}
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $routed_set [$net getName]]} continue
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+    continue
+  }
+  lappend standing [$net getName]
+}
+if {[llength $unrouted]} {
+  utl::error FLW 9324 "[llength $unrouted] untouched nets have no wires before the route: [lrange $unrouted 0 9]"
+}
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc route_drc.rpt -verbose 1 -first_nets $standing
 
 set antenna_count [check_antennas -report_file antenna.rpt]
 if {$antenna_count > 0} {
@@ -619,6 +723,43 @@ write_spef final.spef
 
 # timing of the new logic on the extracted wires
 read_spef final.spef
+set final_misses [timing_misses]
+
+# touched clock leaves
+# Latency is the mean late arrival at the leaf's released sinks. Clock-pin slew is taken as the worst of
+# both corners against the typical-corner limit of 60 ps, which the slow corner bounds.
+set leaf_rows {}
+set slow_leaves {}
+dict for {net entry} $touched_leaves {
+  lassign $entry buffer sinks_before
+  set sinks_after 0
+  set worst_slew 0.0
+  set before 0.0
+  set after 0.0
+  set released 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr sinks_after
+    set pin [sta::db_to_sta_pin $iterm]
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    set name [get_full_name $pin]
+    if {[dict exists $start_arrival $name]} {
+      set before [expr {$before + [dict get $start_arrival $name]}]
+      set after [expr {$after + [get_property $pin arrival_max_rise]}]
+      incr released
+    }
+  }
+  if {!$released} {
+    utl::error FLW 9325 "leaf [$net getName] has no released sink"
+  }
+  set before [expr {$before / $released}]
+  set after [expr {$after / $released}]
+  lappend leaf_rows [format "leaf: %s %s, sinks %d to %d, latency %.1f to %.1f ps (%+.1f), clock-pin slew %.1f ps" \
+    [$buffer getName] [$net getName] $sinks_before $sinks_after $before $after [expr {$after - $before}] $worst_slew]
+  if {$worst_slew > 60.0} {
+    lappend slow_leaves [$net getName]
+  }
+}
 report_clock_skew -clock clk
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -627,11 +768,16 @@ foreach flop $new_flops {
 }
 
 # summary
+set listing [open removed_cells.txt w]
+foreach name $removed {
+  puts $listing $name
+}
+close $listing
 puts "registers added: [llength $new_flops]"
-puts "gates added: [expr {[llength $eco_cells] + [llength $repair_buffers]}] ([llength $eco_cells] from the patched cones, [llength $repair_buffers] buffers)"
+puts "gates added: [expr {[llength $eco_cells] + [llength $repair_cells]}] ([llength $eco_cells] from the patched cones, [llength $repair_cells] by repair)"
 puts "cells removed: [llength $removed]"
 puts "  [join $removed {, }]"
-puts "nets rerouted: [llength [lsort -unique [lmap net $routed {$net getName}]]]"
+puts "nets rerouted by this script: [llength [lsort -unique [lmap net $routed {$net getName}]]]"
 puts "antenna violations: $antenna_count"
 foreach row $clock_report {
   lassign $row flop buffer distance sinks
@@ -639,3 +785,17 @@ foreach row $clock_report {
 }
 puts "scan: $chain, [llength $order] flops inserted at position $position, ahead of [$target getName]"
 puts "scan order: [join [lmap flop $order {$flop getName}] {, }]"
+puts "timing misses before repair: [llength $placed_misses], after the route: [llength $final_misses]"
+foreach row $leaf_rows {
+  puts $row
+}
+
+if {[llength $final_misses]} {
+  foreach miss $final_misses {
+    puts "miss: [lindex $miss 0] [lindex $miss 1] [format %.1f [lindex $miss 2]] ps"
+  }
+  utl::error FLW 9326 "[llength $final_misses] touched endpoints miss setup or hold after the route"
+}
+if {[llength $slow_leaves]} {
+  utl::error FLW 9327 "clock-pin slew over 60 ps on [join $slow_leaves {, }]"
+}
