@@ -302,6 +302,7 @@ set_placement_padding -instances $new_insts -left 0 -right 0
 
 # clock leaves
 # A leaf is a buffer that drives flop clock pins alone, from the new flop's clock port through buffers.
+# Clock gates are sequential cells too, and a buffer that drives row gates is not a leaf.
 # The flow cuts leaves above 30 registers, and so does this step.
 set leaf_limit 30
 set leaves {}
@@ -311,7 +312,8 @@ foreach net [$block getNets] {
   set sinks 0
   foreach iterm [$net getITerms] {
     if {$iterm eq $driver} continue
-    if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
       set sinks -1
       break
     }
