@@ -64,8 +64,10 @@ foreach pin [all_registers -data_pins] {
   dict set start_slack [get_full_name $pin] [list [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 set start_arrival {}
+set start_slew {}
 foreach pin [all_registers -clock_pins] {
   dict set start_arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
+  dict set start_slew [get_full_name $pin] [get_property $pin slew_max]
 }
 
 # start state
@@ -303,8 +305,6 @@ set_placement_padding -instances $new_insts -left 0 -right 0
 # clock leaves
 # A leaf is a buffer that drives flop clock pins alone, from the new flop's clock port through buffers.
 # Clock gates are sequential cells too, and a buffer that drives row gates is not a leaf.
-# The flow cuts leaves above 30 registers, and so does this step.
-set leaf_limit 30
 set leaves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -330,38 +330,69 @@ foreach net [$block getNets] {
     lappend leaves [list $net [$driver getInst] $sinks [[lindex [$root getBTerms] 0] getName]]
   }
 }
-# the closest pair of flop and leaf with room goes first, so that no flop is pushed far by those before it
+# new leaves
+# On a tree of clusters of 30 the leaves beside the APB block are full, and the nearest with room lay
+# 26 to 106 um away, with up to 127 ps of clock-pin slew. The new flops therefore get leaves of their
+# own, at most 16 each, cut along x: each is a copy of the nearest leaf buffer of the same clock at the
+# centre of its flops, fed from that buffer's input, so at the depth of the leaves around it.
+set leaf_size 16
+set new_buffers {}
 set clock_report {}
 set touched_leaves {}
-set unclocked $new_flops
-while {[llength $unclocked]} {
+set new_leaves {}
+set sorted [lsort -command {apply {{a b} {expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} $new_flops]
+set groups [expr {int(ceil([llength $sorted] / double($leaf_size)))}]
+set per_group [expr {int(ceil([llength $sorted] / double($groups)))}]
+for {set group 0} {$group < $groups} {incr group} {
+  set flops [lrange $sorted [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+  set x 0
+  set y 0
+  foreach flop $flops {
+    lassign [centre $flop] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+  }
+  set x [expr {$x / [llength $flops]}]
+  set y [expr {$y / [llength $flops]}]
+  set root_port [dict get $clock_roots [[lindex $flops 0] getName]]
   set best {}
-  foreach flop $unclocked {
-    lassign [centre $flop] x y
-    for {set index 0} {$index < [llength $leaves]} {incr index} {
-      lassign [lindex $leaves $index] net buffer sinks root
-      if {$root ne [dict get $clock_roots [$flop getName]] || $sinks >= $leaf_limit} continue
-      lassign [centre $buffer] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {![llength $best] || $distance < [lindex $best 2]} {
-        set best [list $flop $index $distance]
-      }
+  foreach leaf $leaves {
+    lassign $leaf net buffer sinks root
+    if {$root ne $root_port} continue
+    lassign [centre $buffer] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {![llength $best] || $distance < [lindex $best 1]} {
+      set best [list $leaf $distance]
     }
   }
   if {![llength $best]} {
-    utl::error FLW 9313 "no clock leaf with room for [llength $unclocked] new flops"
+    utl::error FLW 9313 "no clock leaf of $root_port for the new flops"
   }
-  lassign $best flop index distance
-  lassign [lindex $leaves $index] net buffer sinks root
-  if {![dict exists $touched_leaves $net]} {
-    dict set touched_leaves $net [list $buffer $sinks]
+  lassign [lindex $best 0] sibling_net sibling sinks root
+  set parent [[$sibling findITerm A] getNet]
+  set master [$sibling getMaster]
+  set copy [odb::dbInst_create $block $master "[$sibling getName]_eco$group"]
+  set leaf_net [odb::dbNet_create $block "[$sibling_net getName]_eco$group"]
+  $leaf_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $leaf_net
+  $copy setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $copy setPlacementStatus PLACED
+  lappend new_insts $copy
+  lappend new_buffers $copy
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $leaf_net
+    lassign [centre $flop] flop_x flop_y
+    lappend clock_report [list [$flop getName] [$copy getName] [microns [expr {abs($flop_x - $x) + abs($flop_y - $y)}]] [llength $flops]]
   }
-  [$flop findITerm CLK] connect $net
-  lset leaves $index 2 [expr {$sinks + 1}]
-  lappend touched [$net getName]
-  lappend clock_report [list [$flop getName] [$buffer getName] [microns $distance] [expr {$sinks + 1}]]
-  set unclocked [lsearch -all -inline -not -exact $unclocked $flop]
+  dict set touched_leaves $sibling_net [list $sibling $sinks]
+  lappend new_leaves $leaf_net
+  lappend touched [$parent getName] [$leaf_net getName]
 }
+set_placement_padding -instances $new_buffers -left 2 -right 2
+detailed_placement
+set_placement_padding -instances $new_buffers -left 0 -right 0
+utl::info FLW 9315 "[llength $new_leaves] new clock leaves for [llength $new_flops] flops"
 
 # scan insertion
 # The new flops go ahead of the u_apb core-domain flop nearest to them, in a path by location from the
@@ -739,12 +770,16 @@ dict for {net entry} $touched_leaves {
   set before 0.0
   set after 0.0
   set released 0
+  set start_worst 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     incr sinks_after
     set pin [sta::db_to_sta_pin $iterm]
     set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
     set name [get_full_name $pin]
+    if {[dict exists $start_slew $name]} {
+      set start_worst [expr {max($start_worst, [dict get $start_slew $name])}]
+    }
     if {[dict exists $start_arrival $name]} {
       set before [expr {$before + [dict get $start_arrival $name]}]
       set after [expr {$after + [get_property $pin arrival_max_rise]}]
@@ -756,8 +791,22 @@ dict for {net entry} $touched_leaves {
   }
   set before [expr {$before / $released}]
   set after [expr {$after / $released}]
-  lappend leaf_rows [format "leaf: %s %s, sinks %d to %d, latency %.1f to %.1f ps (%+.1f), clock-pin slew %.1f ps" \
-    [$buffer getName] [$net getName] $sinks_before $sinks_after $before $after [expr {$after - $before}] $worst_slew]
+  lappend leaf_rows [format "leaf: %s %s, sinks %d to %d, latency %.1f to %.1f ps (%+.1f), clock-pin slew %.1f to %.1f ps" \
+    [$buffer getName] [$net getName] $sinks_before $sinks_after $before $after [expr {$after - $before}] $start_worst $worst_slew]
+  # a released leaf already over the slow corner's 60 ps fails only if the ECO makes it worse
+  if {$worst_slew > 60.0 && $worst_slew > $start_worst + 0.5} {
+    lappend slow_leaves [$net getName]
+  }
+}
+foreach net $new_leaves {
+  set worst_slew 0.0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr sinks
+    set worst_slew [expr {max($worst_slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+  }
+  lappend leaf_rows [format "new leaf: %s, %d sinks, clock-pin slew %.1f ps" [$net getName] $sinks $worst_slew]
   if {$worst_slew > 60.0} {
     lappend slow_leaves [$net getName]
   }
