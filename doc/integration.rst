@@ -13,13 +13,15 @@ block only through bumps over its area.
 The function, ports and registers are given in *Cirebon-NFC design
 specification* and *Cirebon-NFC ports and registers*, and are not repeated
 here. Each figure below names the run that gave it, as listed in the project's
-run table. The figures are those of the layouts of commit fb1eef7 (runs
-bank-signoff-11, top-route-10 and top-signoff-07, record peak-window-01),
-unless a row names an earlier run whose figure these layouts did not change,
-such as the outline and the pins. The bank is signed off (SIGNOFF PASS). The
-top is not: its whole sign-off (top-signoff-07) failed the drop on VDD, 1.885%
-against the top's share of 1.7%, with every other check passed in the three
-modes and the die-area goal open. The items that stay open are listed under
+run table. The drop figures are those of the layouts of commit 8971ed1 (runs
+bank-signoff-15, top-signoff-11 and top-ir-probe-05, record top-signoff-11),
+and the others those of commit fb1eef7 (runs bank-signoff-11, top-route-10
+and top-signoff-07, record peak-window-01), unless a row names another run.
+The bank is signed off (SIGNOFF PASS). The top is not: its whole sign-off on
+the layouts of 8971ed1 (top-signoff-11) missed setup by 9.7 ps at SS on the
+fill inputs of bank 2, with the die-area goal open. Release 1.1 adds the
+ERRCOUNT register as an ECO on the top (*Cirebon-NFC release 1.1 ECO*), whose
+views have not been written yet. The items that stay open are listed under
 Open items and estimates.
 
 
@@ -278,11 +280,12 @@ Bumps and supply current
 
 The committed bump map (``doc/bump_map.csv``) gives each bump's name, net,
 centre and pad size, and is the reference. It holds 35 bumps with 25 um pads
-at a 50 um pitch, in rows A to E (y = 23.525 to 223.525 um, centred on the
-die) and columns 1 to 7 (x = 32.344 to 332.344 um, the last pad ending at
+at a 50 um pitch, in rows A to E (y = 24.470 to 224.470 um, centred on the
+die) and columns 1 to 7 (x = 34.396 to 334.396 um, the last pad ending at
 the core's east edge). Column 1 is centred over the top column and carries
 VDD and VSS. Columns 2 to 7 lie over the banks and carry VDD_RT and VSS in
-turn, as on a checkerboard. This map replaces that of release 1.0, whose
+turn, as on a checkerboard, except C7, which carries VDD to the east strip's
+own M9 strap (from commit 8971ed1). This map replaces that of release 1.0, whose
 columns stood at x = 13.58 to 313.58 um, two of them over the column.
 
 .. list-table::
@@ -293,17 +296,17 @@ columns stood at x = 13.58 to 313.58 um, two of them over the column.
      - Over the column
      - Over the banks
    * - VDD
-     - 3
+     - 4
      - A1, C1, E1
-     -
+     - C7
    * - VDD_RT
      - 15
      -
      - 2, 4 and 6 in rows A, C, E, and 3, 5 and 7 in rows B, D
    * - VSS
-     - 17
+     - 16
      - B1, D1
-     - 2, 4 and 6 in rows B, D, and 3, 5 and 7 in rows A, C, E
+     - 2, 4 and 6 in rows B, D, 3 and 5 in rows A, C, E, and 7 in rows A, E
 
 Under each pad lie M9 straps of two nets, VDD and VSS over the column and
 VDD_RT and VSS over the banks, so a bump must be connected to the straps of
@@ -364,33 +367,32 @@ the top.
      - Limit
      - Run
    * - bank, VDD_RT / VSS
-     - 0.42% / 0.47%
+     - 0.47% / 0.47%
      - 0.7%
-     - bank-signoff-11
+     - bank-signoff-15
    * - top, VDD
-     - 1.885% (11.9 mV, at the north end of the east strip), over the limit
+     - 0.90% (5.64 mV, at the column's west edge)
      - 1.7%
-     - top-signoff-07
+     - top-signoff-11
    * - top, VDD_RT
-     - 1.37% (8.60 mV) with each bank's current spread over its pins; 0.25%
-       (1.54 mV) in sign-off's analysis
+     - 1.19% (7.47 mV) with each bank's current spread over its pins; 0.19%
+       (1.21 mV) in sign-off's analysis
      - 1.7%
-     - top-ir-probe-03, top-signoff-07
+     - top-ir-probe-05, top-signoff-11
    * - top, VSS
-     - 1.43% (9.04 mV) with each bank's current spread over its pins; 0.92%
-       (5.81 mV, in the column) in sign-off's analysis
+     - 1.34% (8.45 mV, in the east strip) with each bank's current spread over
+       its pins; 0.84% (5.30 mV) in sign-off's analysis
      - 1.7%
-     - top-ir-probe-03, top-signoff-07
+     - top-ir-probe-05, top-signoff-11
 
 Sign-off's drop analysis draws each bank's current at one node that it joins
 through 0.001 ohm to every piece of the bank's supply pins, so its figures on
 VDD_RT and VSS are those of a bank that conducts ideally between its pins. The
 probe draws the current in equal parts at every piece, and its figures are the
 ones to take for the top's grid. With the bank's own drop they add up to
-1.79% on VDD_RT and 1.90% on VSS, against the 2.4% that the two shares allow at
-the workload's power. VDD, which only the top carries, exceeds the top's share
-at the east strip and stands in the pending list; at 1.25 times it reaches
-2.36% of the 3% that the requirements allow.
+1.66% on VDD_RT and 1.81% on VSS, against the 2.4% that the two shares allow at
+the workload's power. VDD, which only the top carries, drops 0.90%, 1.12% at
+1.25 times.
 
 
 Clock
@@ -874,14 +876,15 @@ to move them.
 
 Sign-off's static drop analysis reads each bank as one node joined to all of
 its supply pin pieces, an ideal conductor, so its top figures on VDD_RT and
-VSS (0.25% and 0.92%) understate the grid's drop. This stands in the pending
-list as a ``tool:`` row. The probe of top-ir-probe-03, which draws each bank's
-current at every piece of its pins, gives 1.37% and 1.43% against the top's
-share of 1.7%; the section Bumps and supply current above gives both.
+VSS (0.19% and 0.84%, top-signoff-11) understate the grid's drop. This stands
+in the pending list as a ``tool:`` row. The probe of top-ir-probe-05, which
+draws each bank's current at every piece of its pins, gives 1.19% and 1.34%
+against the top's share of 1.7%; the section Bumps and supply current above
+gives both.
 
-The top's drop on VDD is 1.885% against its share of 1.7% (top-signoff-07), at
-the north end of the east strip, which takes VDD over one M8 strap in seven
-from the column. It stands in the pending list. The top is not signed off.
+The top misses setup by 9.7 ps at SS on the fill inputs of bank 2
+(top-signoff-11), and the flat clock insertion delay is 602.9 ps at SS against
+595. Both stand in the pending list. The top is not signed off.
 
 The testbench has known weaknesses: cases that the ports do not show, that
 only random traffic reaches, or whose outcome rests on an order or timing that

@@ -1361,9 +1361,9 @@ VDD and VSS pair on M7, with straps 0.544 um wide and 0.32 um apart, runs the
 length of the strip at x = 342.12 and 342.99 um. The column's M5 pairs
 continue into the strip, with one pair at x = 343.68 and 343.97 um, and M6
 straps every 5.4 um join the M5 pair to the M7 pair. The strip's rails reach
-the M5 pair through stacked vias. The M7 pair meets the M8 straps, of which
-one in seven carries VDD (a pitch of 21 um) and the others VDD_RT and VSS in
-turn. After the grid is built, every shape of VDD, VSS and VDD_RT is found
+the M5 pair through stacked vias. The M7 pair meets the VDD pieces of M8 over the strip,
+and an M9 VDD strap of its own runs over its middle under the last column's
+middle bump. After the grid is built, every shape of VDD, VSS and VDD_RT is found
 connected (top-route-09).
 
 Static IR drop
@@ -1414,8 +1414,9 @@ core's east edge, so that the last pad ends at the edge. One column then
 falls over the top's column and carries VDD in rows A, C and E and VSS in
 rows B and D. The six columns over the banks carry VDD_RT and VSS in turn,
 from VDD_RT in row A of the first, which stands 11 um from the banks' west
-ends. That gives 15 VDD_RT and 15 VSS bumps over the banks, about 32 mA a
-bump on each net. Each bump feeds every M9 strap of its net that lies wholly
+ends, except the middle bump of the last column, which feeds the east
+strip's VDD. That gives 15 VDD_RT and 14 VSS bumps over the banks, about 32
+mA a bump on VDD_RT and 34 mA on VSS. Each bump feeds every M9 strap of its net that lies wholly
 under its pad.
 
 The columns were first counted from the core's west edge, two of them over
@@ -1444,8 +1445,8 @@ and VSS:
      - 33%
      - 1.2 ohm/sq
    * - M8 (horizontal)
-     - 2 um, 1 um apart, VDD_RT, VSS, VDD_RT, VSS, VDD_RT, VSS, VDD
-     - 29%
+     - 2 um, 1 um apart, VDD_RT and VSS in turn
+     - 33%
      - 1.4 ohm/sq
    * - M7 (vertical)
      - 0.544 um, 0.072 um apart, in each bank's outline
@@ -1460,7 +1461,8 @@ alternating grid. As a sheet of sqrt(0.52 x 1.4) = 0.85 ohm/sq, that costs
 about 32 mA x 0.85 / 2 pi x ln(35 / 12.5), or 4.5 mV (0.7%), on top of which
 come the vias down to M6 (derived). The grid aims at about 1.3% so that the
 repairs and the final power leave margin. VDD reaches the miss and fill gates
-in the east strip, 0.7 mA at the peak, on one M8 strap in seven.
+in the east strip, about 1.3 mA at the peak, from a bump of its own (see
+below).
 
 That estimate holds for a bump inside the array. The array does not reach
 every corner of the banks. The farthest point of a bank from a VDD_RT bump
@@ -1485,80 +1487,62 @@ which the bank is not.
 Sign-off solves the grid of the final layout with M7 to M9 at 0.401 ohm/sq,
 a V6 or V7 cut at 8.2 ohm and a V8 cut at 6.3 ohm, feeds each net at the
 points of its bumps, and spreads each bank's power over the pieces of its
-supply pins. On the peak window at one fill beat a cycle, with the bump map
-above and the bank's M5 pairs every 1.8 um (top-signoff-07, bank 74.9 mW,
-whole block 325 mW):
+supply pins. Because the analysis reads each bank as an ideal conductor
+between those pieces, its VDD_RT and VSS figures lie well below the hand
+estimates above. A probe (``make probe-ir-pieces``, record top-ir-probe-01)
+makes each piece of the bank's supply pins a pin of its own in a copy of the
+abstract, so that each bank's current is drawn in equal parts at its 346
+pieces, and runs sign-off's drop check alone on it. On the peak window at
+one fill beat a cycle (top-signoff-11 and top-ir-probe-05, commit 8971ed1,
+bank 75.3 mW):
 
 .. list-table::
    :header-rows: 1
 
    * - Net
-     - Drop at the workload's power
-     - Limit
-     - Where
-   * - VDD
-     - 1.885% (11.9 mV), over the limit
-     - 1.7%
-     - bank 3's fill-data holds at the north end of the east strip, (341.9, 244.9) um
-   * - VDD_RT
-     - 0.25% (1.54 mV)
-     - 1.7%
-     - ``u_bank0``
-   * - VSS
-     - 0.92% (5.81 mV)
-     - 1.7%
-     - a clock buffer of the column
-
-The east strip takes VDD only over one M8 strap in seven, about 270 um from
-the column, and the column's three VDD bumps now stand in one column at
-32.3 um. In release 1.0 two columns of bumps lay over the top's column, with
-five VDD bumps, and VDD dropped 1.24% at a line-buffer macro. The strip drew
-0.52 mW in the top's layout on the first bank views and 0.77 mW after the top
-was laid out again on the bank with denser M5, which took VDD from 1.55% to
-1.885% (record peak-window-01). With VDD on four of the column's five bumps
-VSS dropped 2.02%, and with VSS on three of them VDD dropped 1.98% (scratch
-runs on the same layout), so the column's bumps alone cannot mend it. Two
-VDD straps in eight on M8 gave 1.11% on VDD in a scratch run, with VDD_RT and
-VSS at 1.40% and 1.28% under the probe (record peak-window-01). VDD is
-carried by the top alone, so its sum at 1.25 times, 2.36%, lies within the
-3% of the requirements, but not within the top's share. It stands in the
-pending list.
-
-Sign-off's figures for VDD_RT and VSS lie well below the hand estimates
-above because of that model. A probe (``make probe-ir-pieces``, record
-top-ir-probe-01) makes each piece of the bank's supply pins a pin of its own
-in a copy of the abstract, so that each bank's current is drawn in equal
-parts at its 346 pieces, and runs sign-off's drop check alone on it
-(top-ir-probe-03, same layout):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Ideal bank (sign-off)
-     - Spread load (probe)
-     - Bank's own drop (bank-signoff-11)
+     - Sign-off, ideal bank
+     - Probe, spread load
+     - Worst node under the probe
+     - Bank's own drop (bank-signoff-15)
      - Sum at 1.25 times
    * - VDD_RT
-     - 0.25% (1.54 mV)
-     - 1.37% (8.60 mV)
-     - 0.42%
-     - 2.24%
-   * - VSS
-     - 0.92% (5.81 mV)
-     - 1.43% (9.04 mV)
+     - 0.19%
+     - 1.19% (7.47 mV)
+     - north edge of bank 3, (134.7, 244.1) um
      - 0.47%
-     - 2.38%
+     - 2.08%
+   * - VSS
+     - 0.84%
+     - 1.34% (8.45 mV)
+     - east strip, under the last column's middle bump, (345.0, 130.1) um
+     - 0.47%
+     - 2.27%
    * - VDD
-     - 1.885% (11.9 mV)
-     - 1.885% (11.9 mV)
+     - 0.90%
+     - 0.90% (5.64 mV)
+     - an output buffer at the column's west edge, (1.3, 156.3) um
      -
-     - 2.36%
+     - 1.12%
 
-With the load spread, the drop lands near the hand estimate, and the top
-keeps 0.33% of margin on VDD_RT and 0.27% on VSS under its share. Sign-off
-judges its own figures; the probe's are the ones that the integration notes
-give.
+The top keeps 0.36% of margin under its share of 1.7% on VSS and 0.51% on
+VDD_RT. The probe's figures are the ones that the integration notes give.
+
+Under the probe 64% of each bank's pin pieces lie in its west 100 um, the
+front end, so about 300 mA of VDD_RT enters over bump columns 2 and 3, and
+the banks' north and south edges there stand 50 um from the nearest VDD_RT
+bump, so that their current runs on M8. With two VDD straps in eight on M8,
+which had been added for the east strip, VDD_RT had three straps in eight
+and the probe gave 1.56% at the north edge of bank 3 (top-ir-probe-04,
+commit 8210311). Across the banks VDD fed only the east strip, about 1.3 mA.
+M8 therefore carries VDD_RT and VSS in turn over the whole core. West of the
+banks and over the east strip VDD takes the VDD_RT tracks, stopping 1 um
+short of the banks' edges, with vias to the VDD straps on M7 and M9. The
+strip has a 2 um VDD strap of its own on M9, fed by the middle bump of the
+last column, which carries VDD in place of VSS. The worst VSS node is then
+in the east strip under that bump. In release 1.0 the top dropped 1.65% on
+VDD_RT under the probe (top-ir-probe-01), and with one VDD strap in seven on
+M8 its VDD reached 1.885% at the north end of the east strip
+(top-signoff-07).
 
 The power rests on the macro figures of the sign-off configuration (3.0 mW
 per 64x256, 1.5 per 64x64, 0.8 per 32x46), and is an estimate, because the

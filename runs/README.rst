@@ -871,3 +871,135 @@ is a sign-off run.
      -
      -
      - `peak-window-01 <peak-window-01.rst>`_
+   * - bank-signoff-12
+     - bank
+     - 5920ab5, layout with the fill and miss inputs at 720 ps
+     - whole sign-off: SIGNOFF PASS
+     - +30.7
+     - 0
+     - +9.4
+     -
+     - 0
+     -
+     - `top-signoff-09 <top-signoff-09.rst>`_
+   * - top-signoff-08
+     - top
+     - 5920ab5, two VDD straps in eight on M8
+     - whole sign-off: FAIL on clock slew (67.0 ps at TT against 60), VDD 0.92%
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top-signoff-09 <top-signoff-09.rst>`_
+   * - bank-signoff-13
+     - bank
+     - 90fd406, same bank as bank-signoff-12
+     - whole sign-off: SIGNOFF PASS, figures as bank-signoff-12
+     - +30.7
+     - 0
+     - +9.4
+     -
+     - 0
+     -
+     - `top-signoff-09 <top-signoff-09.rst>`_
+   * - top-signoff-09
+     - top
+     - 90fd406, long clock leaves cut under copies of their buffer
+     - whole sign-off: OPEN on the die area alone
+     - +40.8
+     - 0
+     - +8.0
+     -
+     - 0
+     -
+     - `top-signoff-09 <top-signoff-09.rst>`_
+   * - bank-signoff-14
+     - bank
+     - 8210311, masks moved to keep the channels within 12 um
+     - whole sign-off: SIGNOFF PASS
+     - +5.2
+     - 0
+     - +8.3
+     -
+     - 0
+     - 5,209
+     - `top-signoff-10 <top-signoff-10.rst>`_
+   * - top-signoff-10
+     - top
+     - 8210311, on the views of bank-signoff-14
+     - whole sign-off: FAIL on setup (fill3_data[29] into bank 3); flat clock skew 128.9 ps
+     - -4.1
+     - 0.006
+     - +10.3
+     -
+     - 0
+     - 5,000
+     - `top-signoff-10 <top-signoff-10.rst>`_
+   * - top-ir-probe-04
+     - top
+     - 8210311, same layout
+     - the probe: 1.563% on VDD_RT, 1.254% on VSS, 1.076% on VDD
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top-signoff-10 <top-signoff-10.rst>`_
+   * - eco-01
+     - top
+     - 8210311 with the release 1.1 patches, ECO scripts of 2bac63b
+     - ECO and sign-off's frozen, placement, routing, electrical, clocks, goals and slack checks: FAIL on the released setup miss and the die area; 425 cells added, 798 nets rerouted
+     - -2.8
+     - 0.003
+     - +10.3
+     -
+     - 0
+     -
+     - `eco-01 <eco-01.rst>`_
+   * - bank-signoff-15
+     - bank
+     - 8971ed1, group leaf buffers at leaf depth
+     - whole sign-off: SIGNOFF PASS
+     - +20.6
+     - 0
+     - +8.9
+     -
+     - 0
+     - 5,155
+     - `top-signoff-11 <top-signoff-11.rst>`_
+   * - top-signoff-11
+     - top
+     - 8971ed1, clusters of 30, M8 to VDD_RT and VSS, east strip fed by its own bump
+     - whole sign-off: FAIL on setup (fill2_beat into bank 2); flat clock insertion 602.9 ps
+     - -9.7
+     - 0.078
+     -
+     -
+     -
+     -
+     - `top-signoff-11 <top-signoff-11.rst>`_
+   * - top-ir-probe-05
+     - top
+     - 8971ed1, same layout
+     - the probe: 1.186% on VDD_RT, 1.342% on VSS, 0.896% on VDD
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top-signoff-11 <top-signoff-11.rst>`_
+   * - handoff-05
+     - both
+     - 8971ed1, layouts of bank-signoff-15 and top-signoff-11
+     - ``make handoff handoff-check`` on the released top: HANDOFF LOAD TEST PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top-signoff-11 <top-signoff-11.rst>`_
