@@ -976,10 +976,10 @@ is a sign-off run.
      - whole sign-off: FAIL on setup (fill2_beat into bank 2); flat clock insertion 602.9 ps
      - -9.7
      - 0.078
+     - +10.2
      -
-     -
-     -
-     -
+     - 0
+     - 5,030
      - `top-signoff-11 <top-signoff-11.rst>`_
    * - top-ir-probe-05
      - top

@@ -10,7 +10,12 @@ bump, which carries VDD in place of VSS (commit 8971ed1). Both levels were built
 signed off with ``signoff run signoff/nfc_bank.toml -j 6 --record`` (bank-signoff-15) and
 ``signoff run signoff/nfc_top.toml -j 8 --record`` (top-signoff-11). The drop probe ``make
 probe-ir-pieces`` ran on the same layout (top-ir-probe-05), and so did the project's own checks and
-the hand-off views with their load test (handoff-05, the top of this layout).
+the hand-off views with their load test (handoff-05, the top of this layout). Both runs renewed
+``runs/signoff.csv``.
+
+Besides the setup miss the top passed 27 checks: hold +10.2 ps at FF, clock-pin slew 47.7 ps at TT
+against 60, DRC and LVS, coverage 99.7% of lines and 99.8% of branches, mutants 28 of 30 and 17 of
+20, bench 16 of 16.
 
 Verdicts
 --------
@@ -18,6 +23,7 @@ Verdicts
 ::
 
     SIGNOFF PASS nfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL nfc_top (not signed off): 27 passed; failed: slack; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
     fail setup/func/SS: -0.009714 ns (at least 0), fill2_beat to u_bank2/fill_beat;
          24 of 11823 endpoints miss, by 0.0775 ns in all
 
@@ -31,7 +37,8 @@ Drop and power
 
 The peak window takes 0.500 fill lines per bank and cycle, one fill beat and one data read per bank
 and cycle (``FIGURE peak_fill_lines_per_bank_cycle 0.5``, credit round trip 4 cycles, one beat per
-port a cycle). Power on that window at SS: bank 75.33 mW (bank-signoff-15).
+port a cycle). Power on that window at SS: bank 75.33 mW (bank-signoff-15), whole block 327.1 mW
+(top-signoff-11), of which the top's own is about 25.8 mW (derived).
 
 ::
 

@@ -71,6 +71,9 @@ Each figure names the run that measured it and the commit it was built from. Rec
 | Scan shift through every chain | passes | passes (4 bank chains, 5 top chains) | `make netsim-scan`, 8971ed1 |
 | Four-state run with the banks off, then the workload | no unknown at any top output, flop or APB read | passes | `make netsim-off`, 8971ed1 |
 | Memory BIST on all 50 macros, netlist | passes | passes | `make netsim-bist`, 8971ed1 |
+| Clock-pin slew at typical, top | at most 60 ps | 47.7 ps | top-signoff-11, 8971ed1 |
+| DRC and LVS | no violation | pass at both levels | bank-signoff-15, top-signoff-11, 8971ed1 |
+| Line and branch coverage | at least 90% | top 99.7% / 99.8% (one branch of the request steering unreached), bank passes | bank-signoff-15, top-signoff-11, 8971ed1 |
 | Sign-off in func, iso and shift | SIGNOFF PASS at every level | bank SIGNOFF PASS; top SIGNOFF FAIL on setup, with the die-area goal open | bank-signoff-15, top-signoff-11, 8971ed1 |
 
 ## Building and checking
