@@ -6,12 +6,11 @@ import sys
 
 from check_flat_timing import BANK_COPIES, CheckError, load_faults, read_log, spef_faults
 
-# A sink's latency is its late arrival, which the timer keeps apart from the early one even with the
-# derates removed.
+# A sink's latency is its late arrival with the mode's on-chip variation derates, as the timer applies
+# them to a launching register.
 INSERTION_LIMIT = 595.0
 
-# Skew is taken between the earliest and the latest of all sinks, which bounds the skew between any two
-# registers that exchange data.
+# Skew is taken between the earliest and the latest late arrival of all sinks.
 SKEW_LIMIT = 100.0
 
 

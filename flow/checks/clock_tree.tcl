@@ -1,8 +1,5 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# The insertion delay is read without the on-chip variation derates, which the timing check applies on its own.
-unset_timing_derate
-
 # sinks: register clock pins, clock gates left out, and every clock pin of an SRAM
 set port [get_ports clk]
 puts "port clk [get_property $port arrival_min_rise] [get_property $port arrival_max_rise]"
