@@ -160,7 +160,9 @@ def check_upf(result, views, view):
     result.line("upf", "top", f"power domains read: {', '.join(sorted(domains))}", set(domains) == {"PD_TOP", "PD_RT"})
     banks = domains.get("PD_RT", [])
     result.line("upf", "top", f"PD_RT holds {' '.join(banks)}", banks == BANKS)
-    result.line("upf", "top", f"isolation strategies read: {len(view['isolations'])}", len(view["isolations"]) == 4)
+    written = re.findall(r"^set_isolation\s+(\w+)", text, re.M)
+    result.line("upf", "top", f"isolation strategies read: {len(view['isolations'])} of the {len(written)} in the file",
+                bool(written) and sorted(view["isolations"]) == sorted(written))
 
 
 def check_parasitics(result, level, views, sessions):
