@@ -223,6 +223,8 @@ clean:
 include mk/eco.mk
 $(eco_NETLIST): SYNTH_RTL_ARGS = -blackbox nfc_bank
 
+include mk/crossing.mk
+
 # checks of each landing
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 6
@@ -230,8 +232,8 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_ARGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-function ci-floorplan ci-early ci-model-eco ci-function-eco
-ci: ci-model ci-function ci-bank ci-floorplan ci-early ci-model-eco ci-function-eco
+.PHONY: ci ci-model ci-function ci-floorplan ci-early ci-model-eco ci-function-eco ci-crossing
+ci: ci-model ci-function ci-bank ci-floorplan ci-early ci-model-eco ci-function-eco ci-crossing
 
 # a bounded proof in CI; an answer that does not come stands as the open item it is listed as
 ci: EQUIVALENCE_BUDGET = 1200
@@ -254,6 +256,8 @@ ci-model-eco: $(ECO_DESIGN)
 
 ci-function-eco: $(ECO_DESIGN)
 	$(SIGNOFF) run signoff/nfc_top_eco.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_eco_function
+
+ci-crossing: check-reset-views check-reset-views-bad-input
 
 ci-floorplan: place-bank
 	$(PYTHON) scripts/check_floorplan.py bank $(bank_DIR)/place.def flow/bank/config.mk --settings $(bank_DIE) --limits signoff/nfc_bank.limits.toml
