@@ -62,9 +62,10 @@ It is low in each cycle in which ``rst_n`` is low, from the cycle in which
 it falls, and in each cycle in which the sequencer is in any state but ON.
 
 The traversal unit may change or withdraw a request that has not been
-transferred. It must not send a second request for a slot before the slot's
-first line has been returned, and the coalescer does not check this. The
-order in which accepted requests are looked up and returned is free.
+transferred. It must not send a second request for a slot before the slot
+has received both beats of its first line, and the coalescer does not check
+this. The order in which accepted requests are looked up and returned is
+free.
 
 Returns
 -------
@@ -97,7 +98,8 @@ Returns
 All return outputs come from flops. There is no back-pressure, and the
 traversal unit takes a beat in each cycle in which ``retP_valid`` is high.
 ``retP_beat``, ``retP_data`` and ``retP_mask`` are 0 in each cycle in which
-``retP_valid`` is low. Each accepted slot receives each of the two beats of
+``retP_valid`` is low. A beat with ``retP_valid`` high has at least one bit
+of ``retP_mask`` set. Each accepted slot receives each of the two beats of
 its line once, with its mask bit set, and no beat carries the mask bit of a
 slot that does not wait for that line. The two beats of a line on a port
 always fall in consecutive cycles, and the first beats of all lines on all
@@ -170,8 +172,10 @@ the credits still owed by a cycle.
 The L1's link logic must be reset by ``rst_n``, and the L1 must send a fill
 only for a miss that it took and has not answered.
 
-A fill that names an entry that is not waiting for one is dropped, pulses
-the bank's error flag and returns its credit after its beat 1. Fills
+A fill that names an entry that is not waiting for one is dropped and
+pulses the bank's error flag. It returns its credit as a line written at
+once does, three cycles after its beat 0 when no other credit is due, and
+the bank's ERROR bit and ERRCOUNT field show it from that cycle. Fills
 presented during a core reset or while the banks are off are lost at the
 holds, with neither error nor credit, and fills during a bank's tag walk or
 BIST are ignored by the bank in the same way. A correct L1 sends none of
@@ -225,10 +229,10 @@ The slave follows APB3 and takes up a transfer on ``psel`` alone, so a
 transfer whose setup cycle fell into the release of ``presetn`` is still
 answered, with wait states. An access to ID completes in its first access
 cycle. An access to a core-domain register is carried over a four-phase
-crossing and ends within 8 ``pclk`` cycles of its setup cycle. After it, the
-next core-domain access waits with ``pready`` low until the crossing's
-acknowledge has returned to 0, and then ends within 12 ``pclk`` cycles of
-its setup cycle.
+crossing and completes at most 8 ``pclk`` cycles after the end of its setup
+cycle. After it, the next core-domain access waits with ``pready`` low until
+the crossing's acknowledge has returned to 0, and completes at most 12
+``pclk`` cycles after the end of its setup cycle.
 
 Power handshake
 ---------------
@@ -358,11 +362,9 @@ reset by the core reset. Bits not listed read as 0 and ignore writes.
      - 0x0000_0000
      - stray fills of banks 0 to 3 in bits [7:0], [15:8], [23:16] and
        [31:24], one per error pulse, each saturating at 255. A field is
-       cleared together with its bank's ERROR bit. From release 1.1.
+       cleared together with its bank's ERROR bit.
 
-A field of ERRCOUNT is nonzero exactly when the bank's ERROR bit is set. In
-release 1.0 offset 0x018 was unmapped, and an access to it completed with
-``pslverr`` 1.
+A field of ERRCOUNT is nonzero exactly when the bank's ERROR bit is set.
 
 The sequencer state codes are 0 OFF, 1 UP_RESET, 2 UP_WALK, 3 ON, 4 DRAIN, 5
 DOWN, 6 BIST and 7 BIST_RESET.
@@ -375,7 +377,8 @@ DOWN, 6 BIST and 7 BIST_RESET.
      - Outcome
    * - read or write of an offset not in the table, or not a multiple of
        four
-     - completes with ``pslverr`` 1 and read data 0
+     - completes in its first access cycle with ``pslverr`` 1 and read data
+       0
    * - write to ID, STATUS, BIST or ERRCOUNT
      - completes without error and changes nothing
    * - read of CTRL
@@ -623,12 +626,12 @@ specification in *Protocol model check*.
    * - ERROR is cleared in the cycle in which a new stray fill of that bank
        is flagged
      - The bit stays set, and the bank's ERRCOUNT field becomes 1, because
-       the fill counts as the first after the clear (release 1.1).
+       the fill counts as the first after the clear.
    * - stray fills arrive between a read of ERRCOUNT and the write that
        clears the bank's ERROR bit
      - They are counted and then cleared with the field, so software that
        reads and then clears loses them. Software that must count every
-       stray fill reads ERRCOUNT again after the clear (release 1.1).
+       stray fill reads ERRCOUNT again after the clear.
    * - BIST_RUN is written while misses are outstanding
      - The sequence first drains with credits flowing. BIST starts only when
        all fills have arrived and all entries have been returned.
@@ -662,11 +665,14 @@ First cycle after a reset
    * - core (``rst_n`` rises)
      - ``reqP_ready`` is low, and a request waits until the sequencer
        reaches ON (see Core reset alone in the design specification). With
-       ``rt_sleep_req`` high it stays low. An APB access to a core-domain
-       register that starts within three ``pclk`` cycles of the release may
-       end with ``pslverr``, and a later one completes normally.
+       ``rt_sleep_req`` high at the release it stays low. An APB access to
+       a core-domain register that starts within three ``pclk`` cycles of
+       the release may end with ``pslverr``, and a later one completes
+       normally.
    * - APB (``presetn`` rises)
-     - A read of ID completes at once. A core-domain access completes
+     - A read of ID whose setup cycle is one of the first two ``pclk``
+       cycles after the rise can take up to two wait states, and a later one
+       completes in its first access cycle. A core-domain access completes
        normally, with wait states until the crossing is idle.
    * - bank (the sequencer releases the bank reset)
      - ``lane_ready`` is low during the tag walk, and the top keeps

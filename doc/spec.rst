@@ -254,17 +254,17 @@ make up. A bank whose L1 answers every credit at once takes 2 / T lines a
 cycle, where T is the mean credit round trip in cycles as the L1 sees it.
 
 The wait is bounded. A counter counts the cycles in which a buffered beat is
-held off by a read, and is cleared whenever a line is written. When it
-reaches sixteen, the bank starts no new return from the way of that line
-until both of its beats are written. A grant meanwhile starts a line from
-another way or produces no beats.
+held off by a read, and is cleared whenever the second beat of a line is
+written. When it reaches sixteen, the bank starts no new return from the way
+of that line until both of its beats are written. A grant meanwhile starts a
+line from another way or produces no beats.
 
 A fill whose identifier names an entry that is not waiting for a fill (a
 stray fill, including identifiers at or above ``IN_FLIGHT``) is dropped. Its
-line still leaves the buffer and returns its credit after its beat 1, and
-the bank pulses ``error`` once for the line. The top keeps a sticky flag per
-bank, shown in the ERROR register, and from release 1.1 also an 8-bit count
-of the pulses per bank, which saturates at 255 and is shown in ERRCOUNT.
+line still leaves the buffer and returns its credit as a line written at
+once does, and the bank pulses ``error`` once for the line. The top keeps a
+sticky flag per bank, shown in the ERROR register, and an 8-bit count of the
+pulses per bank, which saturates at 255 and is shown in ERRCOUNT.
 Writing 1 to a bank's ERROR bit clears both. A pulse in the cycle of that
 write sets the flag again and leaves the count at 1, so a count is nonzero
 exactly when its flag is set. The bank ignores ``fill_valid`` during its
@@ -376,18 +376,22 @@ A second window of the workload, the peak window, sets the activity for
 power and static IR drop. In it every bank reads one beat and writes one
 fill beat in each cycle, which is the data array's peak, while each return
 port carries one beat a cycle. Each bank first holds 26 misses, in ways 2
-and 3 of sets 0 to 12, with the way-2 lines waiting on the even return
-ports and the way-3 lines on the odd ones. Hits with one waiter each then
-fill every bank's ready lists for all four ports, so that the allocator
-grants each bank the four ports in turn, one a line slot, and a bank reads a
-filled line only in a slot whose port matches that line's way. The L1
-answers every credit in the cycle after it sees it, and chooses among its
-held lines one whose way the bank will not read while the line is written.
-The window took 0.500 fill lines per bank and cycle, with a mean credit
-round trip of 4.00 cycles and 1.000 beats per port and cycle, over its 52
-cycles (run peak-window-01). It cannot be longer, because the held misses
-leave six entries for hits, and with 28 held misses the four entries left
-did not keep every ready list filled.
+and 3 of sets 0 to 12, with the way-2 lines waiting on the even return ports
+and the way-3 lines on the odd ones. Hits with one waiter each then fill
+every bank's ready lists for all four ports, so that the allocator grants
+each bank the four ports in turn, one a line slot, and a bank reads a filled
+line only in a slot whose port matches that line's way. The L1 answers every
+credit in the cycle after it sees it. It takes a bank's port in a line slot
+to be the one that it saw for that bank on the return ports four line slots
+before, or a multiple of four slots before when it saw none then, and sends
+a held line of a way that the bank cannot read at that port in either of the
+line's two write cycles. Of two such ways it takes the one with more held
+lines to spare for the slots that follow, and when there is none it sends
+any held line. The window took 0.500 fill lines per bank and cycle, with a
+mean credit round trip of 4.00 cycles and 1.000 beats per port and cycle,
+over its 52 cycles (run peak-window-01). It cannot be longer, because the
+held misses leave six entries for hits, and with 28 held misses the four
+entries left did not keep every ready list filled.
 
 The hits of the peak window have one waiter each. A hit with waiters on two
 ports finds no second port free at this load, so its second copy goes to
@@ -877,10 +881,12 @@ Sequencer
      - 0
      - UP_WALK after 8 cycles
 
-Ack is held at its level in UP_RESET and UP_WALK, which is 1 after OFF and
-0 after BIST_RESET or a core reset with the request low. Requests are
-accepted only in cycles in which the state is ON. Credits pass in each state
-in which isolation is clear, subject to the initial-credit filter.
+Ack is held at its level in UP_RESET and UP_WALK, which is 1 after OFF and 0
+after BIST_RESET or a core reset with the request low. A sleep request that
+rises in UP_RESET or UP_WALK is served from ON, which then lasts one cycle,
+and requests can be accepted in it. Requests are accepted only in cycles in
+which the state is ON. Credits pass in each state in which isolation is
+clear, subject to the initial-credit filter.
 
 The drain is complete when all of these have held for four consecutive
 cycles:

@@ -50,7 +50,7 @@ Each figure names the run that measured it and the commit it was built from. Rec
 | Requests accepted per cycle, sustained | at least 4.0 | 4.000 | bench `test=workload` in bank-signoff-15 and top-signoff-11, 8971ed1 |
 | Beats per return port per cycle, sustained | at least 1.0 | 1.000 | as above |
 | Hit latency, uncontended | at most 9 cycles | 9 | as above |
-| Peak window: fill beats per bank and cycle | one a cycle (fills each cycle) | 0.500 lines (one beat) a cycle, with one data read a cycle | as above |
+| Peak window: fill beats per bank and cycle | one a cycle (fills each cycle) | 0.500 lines (one beat) a cycle, with one data read a cycle, for an L1 that takes each bank's port to be the one seen four line slots before and, where it can, sends a line of a way that the bank cannot read while the line is written (*Cirebon-NFC design specification*, Sustained throughput) | as above |
 | ERRCOUNT (release 1.1) | stray fills per bank, saturating, cleared with ERROR | patched bench 16 of 16 on RTL, equivalence of the ECO'd netlist passed | eco-01, 8210311 with the patches |
 | Bank cells (estimate) | about 22,000 | 31,741 at `IN_FLIGHT` 32 (over) | bank-signoff-15, 8971ed1 |
 | Top cells (estimate) | about 17,000 | 27,711 at the start of placement (over) | top-signoff-11, `make check-utilization`, 8971ed1 |
