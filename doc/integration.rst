@@ -690,7 +690,8 @@ are held by the top's gates on VDD, whatever the banks' outputs do.
      - APB works. STATUS shows state code 0 and the banks' idle bits at 0, and
        a BIST_RUN write is ignored.
    * - ``scan_out[3:0]``
-     - 0, since they leave bank 3 through its clamps
+     - 0, because they leave bank 3 through its scan clamps, which pass only
+       while ``test_mode`` is 1
    * - ``scan_out[4]``
      - follows the last flop of the ``pclk`` chain and carries no function
 
@@ -709,10 +710,13 @@ final netlists of top-route-10).
 Power intent
 ============
 
-The UPF of the block states two domains, their supply ports and the clamps
-and holds. These are AND gates in the RTL (AND2x2_ASAP7_75t_R through
-``nfc_clamp_gate``) on VDD, and the UPF describes them with isolation
-strategies at the parent so that no isolation cell is inserted for them.
+The UPF of the block states two domains and their supply ports, and names
+each bank pin in one isolation strategy. The clamps and holds are AND gates in
+the RTL (AND2x2_ASAP7_75t_R through ``nfc_clamp_gate``) on VDD, and the UPF
+describes them with isolation strategies at the parent, each controlled by the
+pass signal of the gates that it describes, so that no isolation cell is
+inserted for them. The clock, reset and ``test_mode`` pins of the banks pass
+no such gate, and a strategy without isolation lists them.
 
 .. list-table::
    :header-rows: 1
@@ -737,34 +741,61 @@ strategies at the parent so that no isolation cell is inserted for them.
      - Applies to
      - Control, active low
      - Clamp
-   * - ``clamp_bank_outputs``
-     - bank outputs
-     - ``u_iso/clamp_pass``
+   * - ``clamp_bank0_outputs`` to ``clamp_bank3_outputs``
+     - ``lane_ready``, ``port_ready``, ``beat_valid``, ``beat_index``,
+       ``beat_data``, ``beat_mask``, ``idle``, ``error``, ``bist_done`` and
+       ``bist_fail`` of bank b, at its west edge
+     - bit b of ``u_iso/clamp_pass``
      - 0
-   * - ``hold_bank_inputs``
-     - bank inputs
-     - ``u_iso/hold_pass``
+   * - ``hold_bank0_inputs`` to ``hold_bank3_inputs``
+     - ``lane0_*`` and ``lane1_*`` (``valid``, ``addr``, ``slot``),
+       ``grant_valid``, ``grant_port``, ``served_ports``, ``bist_start`` and
+       ``scan_en`` of bank b, at its west edge
+     - bit b of ``u_iso/hold_pass``
      - 0
-   * - ``clamp_link_outputs``
-     - miss outputs and ``fill_credit`` of each bank, in the east strip
-     - ``u_iso/link_clamp_pass``
+   * - ``clamp_link0_outputs`` to ``clamp_link3_outputs``
+     - ``miss_valid``, ``miss_addr``, ``miss_id`` and ``fill_credit`` of bank
+       b, in the east strip
+     - bit b of ``u_iso/link_clamp_pass``
      - 0
-   * - ``hold_link_inputs``
-     - ``miss_ready`` and fill inputs of each bank, in the east strip
-     - ``u_iso/link_hold_pass``
+   * - ``hold_link0_inputs`` to ``hold_link3_inputs``
+     - ``miss_ready``, ``fill_valid``, ``fill_id``, ``fill_beat`` and
+       ``fill_data`` of bank b, in the east strip
+     - bit b of ``u_iso/link_hold_pass``
      - 0
+   * - ``clamp_scan_outputs``
+     - ``scan_out`` of the four banks
+     - ``test_mode``
+     - 0
+   * - ``hold_scan_inputs``
+     - ``scan_in`` of the four banks
+     - ``test_mode``
+     - 0
+   * - ``bank_pins_not_isolated``
+     - ``clk``, ``rst_n`` and ``test_mode`` of the four banks
+     - none (``-no_isolation``)
+     -
 
-The bank clocks come from clock gates on VDD and are held low with the inputs,
-and the bank resets are held asserted. The power states are ``banks_on`` and
-``banks_off``, with VDD and VDD_RT at 0.70 V when on. Both domains run at the
-same voltage and no level shifter is used. No state is retained in the banks
-while they are off.
+Bit b of each pass signal is high while ``test_mode`` is 1 or the
+sequencer's isolation or hold flop of bank b (or its copy for the east strip)
+is clear. The scan gates take no control from the sequencer, so they pass only
+in test mode, with the banks on or off.
+
+The pins without isolation are kept low in other ways while the banks are off.
+Each bank clock comes from a clock gate on VDD, which stops it low while the
+sequencer's ``bank_clock_enable`` is low. Each bank reset is the sequencer's
+``bank_reset_n`` ORed with ``test_mode``, and the sequencer holds
+``bank_reset_n`` low while the banks are off. ``test_mode`` enters the banks
+without a gate. At 1 it also opens the clamps, the holds and the clock gates
+and releases the bank resets, so the chip must keep ``test_mode`` at 0
+whenever VDD_RT is off.
+
+The power states are ``banks_on`` and ``banks_off``, with VDD and VDD_RT at
+0.70 V when on. Both domains run at the same voltage and no level shifter is
+used. No state is retained in the banks while they are off.
 
 The block contains no power switch. The chip's regulator cuts VDD_RT outside
 the block, and VDD_RT enters the block only at its bumps.
-
-``test_mode`` at 1 forces isolation, the holds and the bank resets inactive,
-so VDD_RT must be on whenever ``test_mode`` is 1.
 
 
 Test

@@ -285,8 +285,8 @@ Clocks, resets and test
    * - ``test_mode``
      - in
      - 1
-     - 0 in use. At 1 it forces isolation, holds and bank resets inactive
-       and enables the bank clock gates.
+     - 0 in use. At 1 it forces isolation, holds and bank resets inactive,
+       enables the bank clock gates and opens the banks' scan gates.
    * - ``scan_en``
      - in
      - 1
@@ -396,7 +396,8 @@ Bank ports
 ==========
 
 The top drives each bank input from its holds and receives each bank output
-through a clamp. Each output comes from a flop. The protocols are given
+through a clamp, except ``clk``, ``rst_n`` and ``test_mode``, which pass no
+such gate. Each output comes from a flop. The protocols are given
 under Bank and top interface in the design specification. The bank has one
 parameter, ``IN_FLIGHT``, the number of in-flight entries, which is 32. The
 top has no such parameter and instantiates the banks without an override.

@@ -570,8 +570,11 @@ only clamps and holds between, and follow the protocol of the top's miss and
 fill ports.
 
 Each bank output is driven by a flop inside the bank, and the bank reset
-sets all outputs to 0. Inputs from the top pass the holds, which are AND
-gates with the inverted hold signal.
+sets all outputs to 0. The top takes the outputs through clamps and drives
+the inputs through holds. These are AND gates that pass while ``test_mode``
+is 1 or the bank's isolation or hold flop is clear, except those of
+``scan_out`` and ``scan_in``, which pass only while ``test_mode`` is 1.
+``clk``, ``rst_n`` and ``test_mode`` pass no clamp or hold (see Power).
 
 Lanes
 -----
@@ -771,22 +774,30 @@ Power
 =====
 
 The banks share VDD_RT, which the regulator cuts when no ray tracing runs.
-The top stays on VDD. AND gates on VDD in the top clamp each bank output to
-0 while isolation is set, and AND gates hold each bank input at 0 while the
-banks are off. The bank clocks stop at their clock gates and the bank resets
-are held asserted. The UPF states the two domains, the supply ports and
-these clamps without adding isolation cells.
+The top stays on VDD. AND gates on VDD in the top clamp the bank outputs to 0
+while isolation is set and hold the bank inputs at 0 while the holds are set,
+as they are whenever the banks are off. The gates of the scan chains
+(``scan_out`` and ``scan_in`` of each bank) are controlled by ``test_mode``
+alone and pass only while it is 1. The bank clock, reset and ``test_mode``
+pins have no such gate. The clock gates stop the bank clocks low, the
+sequencer holds the bank resets asserted, and the chip keeps ``test_mode`` at
+0 while VDD_RT is off. The UPF states the two domains and the supply ports,
+describes each group of gates with an isolation strategy without adding
+isolation cells, and lists the clock, reset and ``test_mode`` pins of the
+banks without isolation.
 
 Each clamp and hold is one AND2x2_ASAP7_75t_R of the cell library, placed in
 the RTL through ``nfc_clamp_gate``, and synthesis keeps every one as its own
 cell. The gates of a bank's west pins are kept in a strip at that bank's
 west edge, and those of the miss and fill pins lie in the east strip. The
-sequencer drives each bank's clamps and holds from its own isolation and
-hold flops, four copies of each, to split the fanout.
+sequencer drives the clamps and holds of bank b from bit b of its isolation
+and hold registers (``iso``, ``hold``), and the gates in the east strip from
+bit b of a copy of each (``link_iso``, ``link_hold``), to split the fanout.
+The scan gates take no control from the sequencer.
 
-Isolation, the holds and the bank resets are forced inactive while
-``test_mode`` is 1, and the bank clock gates are enabled by it. The scan
-chains can then pass through the clamps.
+While ``test_mode`` is 1, isolation, the holds and the bank resets are
+forced inactive, the bank clock gates are enabled and the scan gates pass, so
+the scan chains run through the banks.
 
 Sequencer
 ---------
@@ -984,10 +995,13 @@ flops are swapped in after the floorplan and stitched by location after the
 first global placement.
 
 In the RTL each bank ties its ``scan_out`` low. The top already wires
-``scan_in[3:0]`` through the holds into bank 0, each bank's clamped
-``scan_out`` into the next bank, and bank 3's into ``scan_out[3:0]``, so
-these read 0 until scan insertion. ``scan_out[4]`` is tied low. The top's
-own segments are stitched into these chains after placement.
+``scan_in[3:0]`` into bank 0, each bank's ``scan_out`` into the next bank and
+bank 3's into ``scan_out[3:0]``, each link through the scan gates of the
+banks, AND gates that only ``test_mode`` opens. ``scan_out[3:0]`` therefore
+reads 0 while ``test_mode`` is 0, and until scan insertion also in test mode.
+``scan_out[4]`` is tied low. The top's own segments are stitched in after
+placement, those of chains 0 to 3 between their ``scan_in`` pins and bank 0's
+gates.
 
 
 Floorplan
