@@ -32,8 +32,8 @@ check-reset-views-bad-input:
 	rm -rf $(CROSSING_BAD)
 	mkdir -p $(CROSSING_BAD)/source
 	cp -r design.json rtl $(CROSSING_BAD)/source/
-	sed -i 's/!core_ready)/!core_up)/' $(CROSSING_BAD)/source/$(CROSSING_BAD_FILE)
-	test $$(grep -c '!core_up)' $(CROSSING_BAD)/source/$(CROSSING_BAD_FILE)) -eq 2
+	sed -i 's/!core_ready\b/!core_up/g' $(CROSSING_BAD)/source/$(CROSSING_BAD_FILE)
+	test $$(grep -c '!core_up\b' $(CROSSING_BAD)/source/$(CROSSING_BAD_FILE)) -eq 2
 	$(call reset_views_check,$(CROSSING_BAD)/source/design.json,$(CROSSING_BAD)/work) > $(CROSSING_BAD)/summary.txt; \
 	  status=$$?; cat $(CROSSING_BAD)/summary.txt; \
 	  if [ $$status -ne 1 ]; then echo "the check ended with exit $$status on the bad input, not 1"; exit 1; fi

@@ -94,6 +94,12 @@ from = ["u_apb.request", "u_apb.acknowledge"]
 reason = "the APB crossing's level request (pclk) and acknowledge (clk) each pass a two-stage synchroniser"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_core_up_sync.second_stage"]
+to = ["u_apb.u_ready_view_sync.first_stage"]
+reason = "the APB side's view of the core reset returns to the core side through a two-stage synchroniser, which holds off requests until that view has shown the reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_apb.u_core_reset_seen.first_stage", "u_apb.u_core_reset_seen.second_stage"]
@@ -108,7 +114,7 @@ reason = "the APB reset is asserted asynchronously and released through a synchr
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.hold_index", "u_apb.hold_wdata", "u_apb.hold_write"]
-to = ["u_apb.scratch", "u_apb.error_flags", "u_apb.bist_run", "u_apb.core_rdata"]
+to = ["u_apb.scratch", "u_apb.error_flags", "u_apb.error_count", "u_apb.bist_run", "u_apb.core_rdata"]
 reason = "address, data and direction are held while the request is high, and the core side loads them only on the synchronised request"
 
 [[crossing]]

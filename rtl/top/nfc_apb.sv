@@ -34,9 +34,12 @@ module nfc_apb (
   localparam logic [2:0] REG_BIST = 3'd3;
   localparam logic [2:0] REG_ERROR = 3'd4;
   localparam logic [2:0] REG_SCRATCH = 3'd5;
+  localparam logic [2:0] REG_ERRCOUNT = 3'd6;
 
   logic        apb_reset_n;
   logic        core_up;
+  logic        core_ready;
+  logic        core_ready_previous;
   logic        start;
   logic        in_transfer;
   logic        mapped;
@@ -50,10 +53,15 @@ module nfc_apb (
   logic [31:0] hold_wdata;
 
   logic        request_sync;
+  logic        ready_view;
+  logic        reset_noticed;
+  logic        serving;
   logic        acknowledge;
   logic [31:0] core_rdata;
   logic [31:0] scratch;
   logic [3:0]  error_flags;
+  logic [3:0]  error_clear;
+  logic [3:0][7:0] error_count;
   logic [4:0]  result_done;
   logic [4:0]  result_fail;
   logic [31:0] read_value;
@@ -72,6 +80,23 @@ module nfc_apb (
     .rst_out_n (core_up)
   );
 
+  // core_up falls at any time in a pclk cycle, so the apb side reads it only through a synchronizer.
+  // The synchronizer is never reset, so that an apb reset cannot hide a core reset from the core side.
+  nfc_sync #(
+    .RESET_VALUE (1)
+  ) u_core_up_sync (
+    .clk      (pclk),
+    .rst_n    (1'b1),
+    .data_in  (core_up),
+    .data_out (core_ready)
+  );
+
+  // A rise of core_ready that lasts one cycle can be a release sampled just before another short core
+  // reset, so a new access is taken up only once core_ready has been high for two cycles.
+  always_ff @(posedge pclk) begin
+    core_ready_previous <= core_ready;
+  end
+
   // handshake synchronizers
   // after an apb reset the acknowledge reads high until its real level has come through, so no
   // request is raised while the core side still holds the previous one.
@@ -84,8 +109,10 @@ module nfc_apb (
     .data_out (acknowledge_sync)
   );
 
+  // After a core reset the request reads high until its real level has come through, so the read
+  // data of an access that the apb side may still complete is kept until the request falls.
   nfc_sync #(
-    .RESET_VALUE (0)
+    .RESET_VALUE (1)
   ) u_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -93,12 +120,21 @@ module nfc_apb (
     .data_out (request_sync)
   );
 
+  nfc_sync #(
+    .RESET_VALUE (1)
+  ) u_ready_view_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (core_ready),
+    .data_out (ready_view)
+  );
+
   // apb side
   // a transfer is taken up on psel alone, so one whose setup phase fell into the reset release
   // is still answered, with wait states.
   assign start = psel && !in_transfer;
   assign register_index = paddr[4:2];
-  assign mapped = paddr[11:5] == 7'd0 && paddr[1:0] == 2'd0 && register_index <= REG_SCRATCH;
+  assign mapped = paddr[11:5] == 7'd0 && paddr[1:0] == 2'd0 && register_index <= REG_ERRCOUNT;
 
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
@@ -126,7 +162,7 @@ module nfc_apb (
         if (mapped && register_index == REG_ID) begin
           pready <= 1'b1;
           prdata <= pwrite ? 32'd0 : ID_VALUE;
-        end else if (!mapped || !core_up) begin
+        end else if (!mapped || !core_ready || !core_ready_previous) begin
           pready <= 1'b1;
           pslverr <= 1'b1;
         end else begin
@@ -140,7 +176,7 @@ module nfc_apb (
       end
 
       if (pending) begin
-        if (!core_up) begin
+        if (!core_ready) begin
           pready <= 1'b1;
           pslverr <= 1'b1;
           pending <= 1'b0;
@@ -162,7 +198,11 @@ module nfc_apb (
   end
 
   // core side
-  assign core_access = request_sync && !acknowledge;
+  // The apb side raises requests from a view of the core reset that is two pclk edges old, so one
+  // raised just after a short core reset would end with pslverr. After its reset the core side
+  // therefore serves requests only once that view has shown the reset and then the release, by
+  // which time every request of before has been ended.
+  assign core_access = request_sync && !acknowledge && serving;
 
   always_comb begin
     case (hold_index)
@@ -170,14 +210,33 @@ module nfc_apb (
       REG_BIST: read_value = {19'd0, result_fail, 3'd0, result_done};
       REG_ERROR: read_value = {28'd0, error_flags};
       REG_SCRATCH: read_value = scratch;
+      REG_ERRCOUNT: read_value = error_count;
       default: read_value = '0;
     endcase
+  end
+
+  assign error_clear = (core_access && hold_write && hold_index == REG_ERROR) ? hold_wdata[3:0] : 4'd0;
+
+  // stray fill counts
+  // a pulse in the cycle of a clearing write counts as the first after the clear, as the flag
+  // stays set then; a count at 255 stays there
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!rst_n) begin
+        error_count[bank] <= '0;
+      end else if (error_clear[bank]) begin
+        error_count[bank] <= {7'd0, bank_error[bank]};
+      end else if (bank_error[bank] && error_count[bank] != 8'd255) begin
+        error_count[bank] <= error_count[bank] + 8'd1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      core_rdata <= '0;
+      reset_noticed <= 1'b0;
+      serving <= 1'b0;
       scratch <= '0;
       error_flags <= '0;
       result_done <= '0;
@@ -186,11 +245,21 @@ module nfc_apb (
     end else begin
       bist_run <= 1'b0;
 
+      if (!ready_view) begin
+        reset_noticed <= 1'b1;
+      end
+
+      if (reset_noticed && ready_view) begin
+        serving <= 1'b1;
+      end
+
+      // read data is held through a core reset and cleared with the acknowledge
       if (core_access) begin
         acknowledge <= 1'b1;
         core_rdata <= read_value;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
+        core_rdata <= '0;
       end
 
       if (core_access && hold_write && hold_index == REG_CTRL) begin
