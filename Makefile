@@ -219,10 +219,6 @@ ci-bank: place-bank
 clean:
 	rm -rf $(BUILD)
 
-# release 1.1, the ECO of the top
-include mk/eco.mk
-$(eco_NETLIST): SYNTH_RTL_ARGS = -blackbox nfc_bank
-
 include mk/crossing.mk
 
 # checks of each landing
@@ -232,8 +228,8 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_ARGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-model ci-function ci-floorplan ci-early ci-model-eco ci-function-eco ci-crossing
-ci: ci-model ci-function ci-bank ci-floorplan ci-early ci-model-eco ci-function-eco ci-crossing
+.PHONY: ci ci-model ci-function ci-floorplan ci-early ci-crossing
+ci: ci-model ci-function ci-bank ci-floorplan ci-early ci-crossing
 
 # a bounded proof in CI; an answer that does not come stands as the open item it is listed as
 ci: EQUIVALENCE_BUDGET = 1200
@@ -250,13 +246,6 @@ ci-function-bank:
 ci-function-top:
 	$(SIGNOFF) run signoff/nfc_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
 
-# release 1.1: the patched design, bench and model
-ci-model-eco: $(ECO_DESIGN)
-	$(PYTHON) $(ECO_SRC)/model/nfc_ref.py --self-test
-
-ci-function-eco: $(ECO_DESIGN)
-	$(SIGNOFF) run signoff/nfc_top_eco.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_eco_function
-
 ci-crossing: check-reset-views check-reset-views-bad-input
 
 ci-floorplan: place-bank
@@ -267,11 +256,10 @@ ci-early: place-bank synth-top
 	$(SIGNOFF) run signoff/nfc_bank.toml --early $(bank_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_bank_early
 	$(SIGNOFF) run signoff/nfc_top.toml --early $(top_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
 
-# sign-off of release 1.1: both levels from the checkout to GDS, the ECO on the top, the command on the
-# bank and on the ECO'd top (the bank first, since the top reads its report), then the project's own
-# checks; one sign-off run at a time. signoff-top and own-checks judge the top of release 1.0.
-.PHONY: signoff signoff-bank signoff-top own-checks signoff-eco own-checks-eco
-signoff: signoff-bank signoff-eco own-checks-eco
+# sign-off: both levels from the checkout to GDS, the command on the bank and then on the top, which
+# reads the bank's report, and the project's own checks; one sign-off run at a time
+.PHONY: signoff signoff-bank signoff-top own-checks
+signoff: signoff-bank signoff-top own-checks
 
 signoff-bank: final-bank
 	$(SIGNOFF) run signoff/nfc_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/nfc_bank
@@ -281,17 +269,6 @@ signoff-top: final-top | signoff-bank
 
 own-checks: final-top | signoff-top
 	$(MAKE) -k netsim check-flat-timing check-clock-tree check-utilization check-slvt signoff-sources-check
-
-signoff-eco: eco-top | signoff-bank
-	$(SIGNOFF) run signoff/nfc_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/nfc_top_eco
-
-# the netlist simulations run the patched benches, and the flat checks read the ECO'd top
-eco_check_args = NETSIM_TOP_NETLIST=$(eco_DIR)/final.v NETSIM_TB_ROOT=$(CURDIR)/$(ECO_SRC) NETSIM_DIR=$(CURDIR)/build/netsim_eco \
-  TOP_FINAL_NETLIST=$(eco_DIR)/final.v TOP_FINAL_SPEF=$(eco_DIR)/final.spef TOP_FINAL_DB=$(eco_LAYOUT)/final.odb \
-  PHYSICAL_CHECKS=build/physcheck_eco
-
-own-checks-eco: eco-top | signoff-eco
-	$(MAKE) -k netsim check-flat-timing check-clock-tree check-utilization check-slvt signoff-sources-check $(eco_check_args)
 
 # pictures for the documents, from the placed and the final layouts
 .PHONY: pictures

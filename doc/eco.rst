@@ -1,11 +1,16 @@
 ============================
-Cirebon-NFC release 1.1 ECO
+Cirebon-NFC ERRCOUNT ECO
 ============================
 
-Release 1.1 adds the read-only register ERRCOUNT at APB offset 0x018, which counts the stray fills
-of each bank (see *Cirebon-NFC interface*, Registers). It is made as an ECO on the routed top of
-release 1.0. The banks, their layout and their views are not touched, and the RTL and scripts of
-release 1.0 stay as they are, so that ``make`` at that commit still rebuilds its database.
+This ECO adds the read-only register ERRCOUNT at APB offset 0x018, which counts the stray fills of
+each bank (see *Cirebon-NFC ports and registers*, APB registers), to the routed top of a design
+whose RTL lacks it. The banks, their layout and their views are not touched, and the RTL and
+scripts of that design stay as they are, so that ``make`` still rebuilds its database.
+
+The present RTL contains ERRCOUNT, and the top is laid out with it, so the ECO is not part of the
+build or of continuous integration. Its patches (``eco/``), make include (``mk/eco.mk``), script
+(``flow/eco/top_eco.tcl``, ``scripts/eco_cones.py``, ``scripts/eco_design.py``) and sign-off
+configuration (``signoff/nfc_top_eco.toml``) stay in the tree, and they run at commit ddff89f.
 
 Sources
 -------
@@ -70,6 +75,9 @@ size as goals: at most 600 cells added and 900 nets routed again.
 Building
 --------
 
-``make signoff`` builds release 1.1: both levels from the checkout, the ECO, the bank's sign-off,
-the ECO'd top's sign-off, and the project's own checks on the ECO'd top with the patched benches.
-``make eco-top`` builds the ECO alone, and ``make handoff`` writes the views of the ECO'd top.
+At commit ddff89f, ``make eco-top`` builds the ECO on that commit's top, ``make signoff`` signs
+off the bank and the ECO'd top, and ``make handoff`` writes the views of the ECO'd top. On the top
+of ddff89f the ECO stops at its own clock check, since the released leaf next to the first new
+leaf goes from 62.5 to 66.0 ps of clock slew at SS. On the top of commit 8210311 it completed and
+passed sign-off's frozen, equivalence, placement, routing, electrical and clock checks (record
+``runs/eco-01.rst``).

@@ -11,9 +11,8 @@ HANDOFF_MODES := func iso shift
 handoff_libs = $(call view_libs,$(3)) $(foreach macro,$($(1)_MACROS),$(ASAP7_LIB)/$(macro).lib) \
   $(if $(filter top,$(1)),$(BANK_VIEWS)/nfc_bank_$(2).lib)
 
-# release 1.1 hands off the ECO'd top
-HANDOFF_TOP_DIR ?= $(eco_DIR)
-HANDOFF_TOP_DB ?= $(eco_LAYOUT)/final.odb
+HANDOFF_TOP_DIR ?= $(top_DIR)
+HANDOFF_TOP_DB ?= $(top_RESULTS)/6_final.odb
 
 HANDOFF_INPUTS := $(HANDOFF_TOP_DIR)/final.def $(HANDOFF_TOP_DIR)/final.gds $(bank_DIR)/final.def $(BANK_VIEW_FILES) $(top_SDC) $(bank_SDC) \
   upf/nfc_top.upf doc/bump_map.csv flow/handoff/top_views.tcl scripts/handoff.py
