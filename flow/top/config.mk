@@ -57,10 +57,13 @@ export CAP_MARGIN = 20
 # drove all 36 of their registers through one leaf, which broke the clock slew limit, and cutting those
 # leaves after the tree loaded each ICGx1 with two distant buffers and clocked the rows up to 48 ps after
 # the rest of the top (591.6 ps flat at SS, 132.0 ps of skew).
+# A BUFx16f root and no BUFx4: with BUFx4 at the root and in the trunk, the banks' clock gates were
+# reached 248 ps after the clk port at SS, and the top's registers, balanced to that and the banks' own
+# tree, came to 633 ps flat with the derates.
 export LEVEL_SDC := $(SDC_FILE)
 export PRE_CTS_TCL = $(DESIGN_HOME)/common/clock_tree_prepare.tcl
-export CTS_ARGS = -max_skew 30 -max_slew 70 -sink_clustering_size 30 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export CTS_ARGS = -max_skew 30 -max_slew 70 -sink_clustering_size 30 -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_HOME)/top/clock_tree_finish.tcl
 
