@@ -18,7 +18,15 @@ module nfc_tb;
   localparam logic [11:0] REG_BIST = 12'h00C;
   localparam logic [11:0] REG_ERROR = 12'h010;
   localparam logic [11:0] REG_SCRATCH = 12'h014;
+  localparam logic [11:0] REG_ERRCOUNT = 12'h018;
   localparam logic [25:0] STRAY_LINE = 26'h3FF_FFFF;
+  localparam real PCLK_NS = 10.0;
+  localparam int CUT_READY_EDGES = 2;
+  localparam int RELEASE_CYCLES = 6;
+  localparam real CUT_FIRST_NS = -1.375;
+  localparam int CUT_SCRATCH_WRITE = 0;
+  localparam int CUT_STATUS_READ = 1;
+  localparam int CUT_CTRL_WRITE = 2;
 
   // clocks, resets, power manager
   real  period_ns;
@@ -182,6 +190,7 @@ module nfc_tb;
   bit          ack_prev;
   bit          reset_expected;
   int          low_run;
+  int          pclk_edges;
 
   // return ports
   bit          last_valid [PORTS];
@@ -533,6 +542,10 @@ module nfc_tb;
     #3.7;
     forever #5.0 pclk = ~pclk;
   end
+
+  // pclk edge count, read only between edges
+  always @(posedge pclk)
+    pclk_edges++;
 
   // prdata zero outside read completion
   always @(negedge pclk) begin
@@ -894,7 +907,7 @@ module nfc_tb;
 
   // apb access length limits
   function automatic int apb_limit(logic [11:0] address, bit expect_error);
-    if (address == REG_ID || (expect_error && !rst_n && address >= REG_CTRL && address <= REG_SCRATCH && address[1:0] == 2'b00))
+    if (address == REG_ID || (expect_error && !rst_n && address >= REG_CTRL && address <= REG_ERRCOUNT && address[1:0] == 2'b00))
       return 2;
     return 12;
   endfunction
@@ -935,6 +948,45 @@ module nfc_tb;
     apb_access(1'b0, address, 32'd0, data, error, length);
     if (error)
       fail($sformatf("read of %h gave pslverr", address));
+  endtask
+
+  // stray fill counts
+  // ERRCOUNT is read ahead of ERROR, so that a read of ERROR that disturbs a count is seen.
+  task automatic read_errors(output logic [31:0] flags, output logic [31:0] counts, input string what);
+    apb_read(REG_ERRCOUNT, counts);
+    apb_read(REG_ERROR, flags);
+    if (flags[31:4] != '0)
+      fail($sformatf("%s: ERROR reads %h, bits above 3 set", what, flags));
+    for (int b = 0; b < BANKS; b++)
+      if ((counts[8 * b +: 8] != 8'd0) != flags[b])
+        fail($sformatf("%s: ERRCOUNT %h disagrees with ERROR %h on bank %0d", what, counts, flags, b));
+  endtask
+
+  task automatic check_counts(input logic [31:0] expected, input string what);
+    logic [31:0] flags;
+    logic [31:0] counts;
+    read_errors(flags, counts, what);
+    if (counts !== expected)
+      fail($sformatf("%s: ERRCOUNT reads %h, expected %h", what, counts, expected));
+  endtask
+
+  // APB leaves pwdata free during a read, so the slave must ignore it
+  task automatic read_with_wdata(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    bit error;
+    int length;
+    apb_access(1'b0, address, 32'hFFFF_FFFF, data, error, length);
+    if (error || data !== expected)
+      fail($sformatf("%s: read of %h gave pslverr %0d and %h, expected %h", what, address, error, data, expected));
+  endtask
+
+  task automatic check_errors(input logic [3:0] expected_flags, input logic [31:0] expected_counts, input string what);
+    logic [31:0] flags;
+    logic [31:0] counts;
+    read_errors(flags, counts, what);
+    if (flags !== {28'd0, expected_flags} || counts !== expected_counts)
+      fail($sformatf("%s: ERROR %h and ERRCOUNT %h, expected %h and %h", what, flags, counts, expected_flags,
+                     expected_counts));
   endtask
 
   // time helpers
@@ -1069,6 +1121,7 @@ module nfc_tb;
     if (rt_sleep_ack === 1'b0)
       check_credits("end of run");
     apb_check(REG_ERROR, 32'd0, 32'h0000_000F, 1'b0, "stray fill flags at the end of the run");
+    check_counts(32'd0, "stray fill counts at the end of the run");
     $display("requests %0d, beats %0d, misses %0d, fills %0d, cycles %0d, beats apart from their pair %0d",
              accepted_total, beats_total, misses_total, fills_total, cycle, split_beats);
     if (errors == 0) begin
@@ -1408,6 +1461,7 @@ module nfc_tb;
     drain(10000, "traffic after the core reset");
     check_credits("after a core reset");
     apb_check(REG_ERROR, 32'd0, 32'h0000_000F, 1'b0, "fill during core reset");
+    check_counts(32'd0, "count of a fill during core reset");
     apb_check(REG_SCRATCH, 32'd0, 32'hFFFF_FFFF, 1'b0, "scratch after a core reset");
 
     // stray fills
@@ -1415,12 +1469,16 @@ module nfc_tb;
     stray_request[3] = 41;
     idle_cycles(40);
     apb_check(REG_ERROR, 32'h0000_0009, 32'h0000_000F, 1'b0, "stray fills on banks 0 and 3");
+    check_counts(32'h0100_0001, "counts of stray fills on banks 0 and 3");
     apb_write(REG_ERROR, 32'h0000_0002, 1'b0, "error clear of a clean bank");
     apb_check(REG_ERROR, 32'h0000_0009, 32'h0000_000F, 1'b0, "error after clearing a clean bank");
+    check_counts(32'h0100_0001, "counts after clearing a clean bank");
     apb_write(REG_ERROR, 32'h0000_0001, 1'b0, "error clear of bank 0");
     apb_check(REG_ERROR, 32'h0000_0008, 32'h0000_000F, 1'b0, "error after clearing bank 0");
+    check_counts(32'h0100_0000, "counts after clearing bank 0");
     apb_write(REG_ERROR, 32'h0000_0008, 1'b0, "error clear of bank 3");
     apb_check(REG_ERROR, 32'h0000_0000, 32'h0000_000F, 1'b0, "error after clearing bank 3");
+    check_counts(32'd0, "counts after clearing bank 3");
     check_credits("after stray fills");
 
     // core reset during an apb access
@@ -1458,6 +1516,9 @@ module nfc_tb;
     core_reset_end();
     wait_accepting(5000, "power-up after a core reset that ended a pending access");
     apb_check(REG_SCRATCH, 32'd0, 32'hFFFF_FFFF, 1'b0, "scratch after a core reset that ended a pending access");
+
+    // core-domain accesses cut by short core resets
+    apb_cut_sweeps();
   endtask
 
   task automatic test_apb_reset();
@@ -1542,6 +1603,274 @@ module nfc_tb;
     reset_expected = rt_sleep_req == 1'b0;
   endtask
 
+  task automatic test_core_reset_apb();
+    power_on(1'b0);
+    apb_cut_sweeps();
+  endtask
+
+  // Each trial cuts one core-domain access with a core reset of two or three clk cycles, brings
+  // the core up again and reads a register back. The fall of the reset is swept from the end of
+  // the setup cycle to just past the edge at which an undisturbed access completes, in the finest
+  // steps for the shortest reset.
+  task automatic apb_cut_sweeps();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    int write_length;
+    int read_length;
+    int ctrl_length;
+    real latest_refused;
+    real earliest_normal;
+    real write_last;
+    real read_last;
+    real ctrl_last;
+
+    // undisturbed lengths
+    apb_access(1'b1, REG_SCRATCH, 32'h0F1E_2D3C, data, error, write_length);
+    apb_access(1'b0, REG_STATUS, 32'd0, status, error, read_length);
+    if (error || (status & 32'h0000_0730) !== 32'h0000_0310)
+      fail($sformatf("STATUS ahead of the cut accesses: pslverr %0d, data %h", error, status));
+    apb_access(1'b1, REG_CTRL, 32'd0, data, error, ctrl_length);
+    $display("undisturbed lengths: SCRATCH write %0d, STATUS read %0d, CTRL write %0d pclk cycles", write_length,
+             read_length, ctrl_length);
+    write_last = (write_length - 1) * PCLK_NS + 0.5;
+    read_last = (read_length - 1) * PCLK_NS + 0.5;
+    ctrl_last = (ctrl_length - 1) * PCLK_NS + 0.5;
+
+    cut_sweep(CUT_SCRATCH_WRITE, 2, 0.25, write_last, 32'd0);
+    cut_sweep(CUT_SCRATCH_WRITE, 3, 0.5, write_last, 32'd0);
+    cut_sweep(CUT_STATUS_READ, 2, 1.0, read_last, status);
+    cut_sweep(CUT_STATUS_READ, 3, 1.0, read_last, status);
+    cut_sweep(CUT_CTRL_WRITE, 2, 2.0, ctrl_last, 32'd0);
+    cut_sweep(CUT_CTRL_WRITE, 3, 2.0, ctrl_last, 32'd0);
+
+    // accesses against the release
+    latest_refused = -1000.0;
+    earliest_normal = 1000.0;
+    for (int position = 0; position < 5; position++)
+      for (int shift = 0; shift < 4; shift++) begin
+        release_train(0.25 + 2.0 * position, shift, latest_refused, earliest_normal);
+        wait_accepting(5000, "power-up after accesses against the release");
+      end
+    $display("accesses against the release of a core reset: the latest with pslverr had its setup cycle begin %0.2f pclk cycles after the release, the earliest without %0.2f",
+             latest_refused, earliest_normal);
+  endtask
+
+  task automatic cut_sweep(int kind, int cycles, real step_ns, real last_ns, logic [31:0] expected);
+    string name;
+    string what;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    int length;
+    int completion_edge;
+    int count;
+    real offset_ns;
+    int refused;
+    int normal_after;
+    int latest_normal;
+    int latest_refused;
+    int ahead;
+
+    case (kind)
+      CUT_SCRATCH_WRITE: name = "SCRATCH write";
+      CUT_STATUS_READ: name = "STATUS read";
+      default: name = "CTRL write";
+    endcase
+    refused = 0;
+    normal_after = 0;
+    latest_normal = 0;
+    latest_refused = 0;
+    ahead = 0;
+    count = int'((last_ns - CUT_FIRST_NS) / step_ns - 0.5) + 1;
+
+    for (int step = 0; step < count; step++) begin
+      offset_ns = CUT_FIRST_NS + step * step_ns;
+      what = $sformatf("%s cut %0.3f ns into its access phase by a reset of %0d clk cycles", name, offset_ns, cycles);
+      value = {16'h5A5A, step[15:0]};
+      case (kind)
+        CUT_SCRATCH_WRITE:
+          cut_access(1'b1, REG_SCRATCH, value, offset_ns, cycles, data, error, length, completion_edge);
+        CUT_STATUS_READ:
+          cut_access(1'b0, REG_STATUS, 32'd0, offset_ns, cycles, data, error, length, completion_edge);
+        default:
+          cut_access(1'b1, REG_CTRL, 32'h1, offset_ns, cycles, data, error, length, completion_edge);
+      endcase
+      judge_cut(what, kind != CUT_STATUS_READ, offset_ns, expected, data, error, length, completion_edge);
+
+      if (completion_edge <= 0) begin
+        ahead++;
+      end else if (error) begin
+        refused++;
+        if (completion_edge > latest_refused)
+          latest_refused = completion_edge;
+      end else begin
+        normal_after++;
+        if (completion_edge > latest_normal)
+          latest_normal = completion_edge;
+      end
+
+      // the crossing after the bring-up
+      wait_accepting(5000, what);
+      if (kind == CUT_SCRATCH_WRITE)
+        apb_check(REG_SCRATCH, 32'd0, 32'hFFFF_FFFF, 1'b0, {what, ", SCRATCH after the bring-up"});
+      else
+        apb_check(REG_STATUS, 32'h0000_0310, 32'h0000_0730, 1'b0, {what, ", STATUS after the bring-up"});
+    end
+
+    $display("%s cut by a reset of %0d clk cycles: %0d trials, %0d with pslverr (latest at pclk edge %0d after the fall), %0d normal after the fall (latest at edge %0d), %0d completed ahead of it",
+             name, cycles, count, refused, latest_refused, normal_after, latest_normal, ahead);
+  endtask
+
+  // The reset falls offset_ns after the edge that takes up the transfer, or before it in the
+  // setup cycle, stays low for reset_cycles rising clk edges and rises on a falling clk edge.
+  // completion_edge counts the pclk edges from the fall to the edge at which pready is seen,
+  // and is 0 or less for an access that completed first.
+  task automatic cut_access(input bit write, input logic [11:0] address, input logic [31:0] wdata, input real offset_ns,
+                            input int reset_cycles, output logic [31:0] rdata, output bit error, output int length,
+                            output int completion_edge);
+    int fall_count;
+    int done_count;
+    @(posedge pclk);
+    fork
+      begin
+        @(negedge pclk);
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = write;
+        paddr = address;
+        pwdata = wdata;
+        apb_complete(address, rdata, error, length);
+        done_count = pclk_edges;
+      end
+      begin
+        #(PCLK_NS + offset_ns);
+        rst_n = 1'b0;
+        fall_count = pclk_edges;
+        repeat (reset_cycles) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        low_run = 0;
+        reset_expected = rt_sleep_req == 1'b0;
+      end
+    join
+    completion_edge = done_count - fall_count;
+  endtask
+
+  // A reset that falls in the setup cycle is still low at the edge that takes up the transfer,
+  // so no write can have been made before it and the access must end with pslverr. pready is
+  // seen at the edge after the one at which it rises.
+  task automatic judge_cut(input string what, input bit write, input real offset_ns, input logic [31:0] expected,
+                           input logic [31:0] rdata, input bit error, input int length, input int completion_edge);
+    if (length > apb_limit(REG_SCRATCH, 1'b0))
+      fail($sformatf("%s: took %0d pclk cycles", what, length));
+    if (completion_edge <= 0) begin
+      if (error || (!write && rdata !== expected))
+        fail($sformatf("%s: completed ahead of the reset with pslverr %0d and data %h", what, error, rdata));
+    end else if (offset_ns < 0.0) begin
+      if (!error)
+        fail($sformatf("%s: completed without pslverr at pclk edge %0d after the fall", what, completion_edge));
+    end else if (!error) begin
+      if (completion_edge - 1 > CUT_READY_EDGES)
+        fail($sformatf("%s: completed without pslverr at pclk edge %0d after the fall", what, completion_edge));
+      if (!write && rdata !== expected)
+        fail($sformatf("%s: completed without pslverr with data %h, expected %h", what, rdata, expected));
+    end
+  endtask
+
+  // Back-to-back SCRATCH writes and reads, in turn, run from inside a long core reset through its
+  // release, which comes position_ns after a pclk edge. shift delays the train by whole pclk
+  // cycles, so that the trains together start each kind of access at every edge. A read must
+  // return the last value written without error since the reset.
+  task automatic release_train(input real position_ns, input int shift, inout real latest_refused,
+                               inout real earliest_normal);
+    real release_time;
+    real setup_begin;
+    real after_release;
+    int normal_count;
+    int index;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit ready;
+    bit error;
+    int length;
+    string what;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(posedge pclk);
+    release_time = $realtime + 4.0 * PCLK_NS + position_ns;
+    fork
+      begin
+        #(4.0 * PCLK_NS + position_ns);
+        rst_n = 1'b1;
+        low_run = 0;
+        reset_expected = rt_sleep_req == 1'b0;
+      end
+      begin
+        repeat (shift) @(posedge pclk);
+        @(negedge pclk);
+        psel = 1'b1;
+        penable = 1'b0;
+        normal_count = 0;
+        index = 0;
+        written = 32'd0;
+        while (normal_count < 3) begin
+          value = {16'hC35A, index[15:0]};
+          pwrite = index % 2 == 0;
+          paddr = REG_SCRATCH;
+          pwdata = pwrite ? value : 32'd0;
+          @(negedge pclk);
+          setup_begin = $realtime - 1.5 * PCLK_NS;
+          after_release = (setup_begin - release_time) / PCLK_NS;
+          penable = 1'b1;
+          length = 1;
+          do begin
+            @(posedge pclk);
+            length++;
+          end while (pready !== 1'b1 && length < 400);
+          ready = pready === 1'b1;
+          error = pslverr === 1'b1;
+          data = prdata;
+          @(negedge pclk);
+          penable = 1'b0;
+
+          what = $sformatf("SCRATCH %s with its setup cycle %0.2f pclk cycles after a core reset release %0.2f ns after an edge",
+                           pwrite ? "write" : "read", after_release, position_ns);
+          if (!ready) begin
+            fail($sformatf("%s: no pready in 400 pclk cycles", what));
+            break;
+          end
+          if (length > apb_limit(REG_SCRATCH, 1'b0))
+            fail($sformatf("%s: took %0d pclk cycles", what, length));
+          if ((error || pwrite) && data !== 32'd0)
+            fail($sformatf("%s: completed with pslverr %0d and data %h", what, error, data));
+          if (!error && !pwrite && data !== written)
+            fail($sformatf("%s: data %h, expected %h", what, data, written));
+          if (setup_begin + PCLK_NS < release_time && (!error || length > 2))
+            fail($sformatf("%s: pslverr %0d after %0d pclk cycles with the core in reset", what, error, length));
+          if (after_release >= RELEASE_CYCLES && error)
+            fail($sformatf("%s: pslverr", what));
+          if (error && normal_count > 0)
+            fail($sformatf("%s: pslverr after an access that completed normally", what));
+
+          if (error && after_release > latest_refused)
+            latest_refused = after_release;
+          if (!error && after_release < earliest_normal)
+            earliest_normal = after_release;
+          if (!error && pwrite)
+            written = value;
+          if (!error)
+            normal_count++;
+          index++;
+        end
+        psel = 1'b0;
+        pwrite = 1'b0;
+      end
+    join
+  endtask
+
   task automatic test_sleep();
     logic [31:0] data;
 
@@ -1551,6 +1880,7 @@ module nfc_tb;
     if (rt_sleep_ack !== 1'b1)
       fail("core reset with rt_sleep_req high: rt_sleep_ack is not high");
     apb_check(REG_STATUS, 32'd0, 32'h0000_073F, 1'b0, "STATUS with the banks off");
+    apb_check(REG_ERRCOUNT, 32'd0, 32'hFFFF_FFFF, 1'b0, "ERRCOUNT with the banks off");
     apb_write(REG_CTRL, 32'h1, 1'b0, "BIST_RUN with the banks off");
     sleep_exit("first power-up");
     wait_accepting(5000, "first power-up");
@@ -1743,6 +2073,7 @@ module nfc_tb;
       polls++;
     end while (data[10:8] != 3'd3 && polls < 200);
     apb_check(REG_ERROR, 32'd0, 32'h0000_000F, 1'b0, "stray fills during BIST");
+    check_counts(32'd0, "counts of stray fills during BIST");
     core_reset_begin();
     idle_cycles(20);
     core_reset_end();
@@ -2266,9 +2597,13 @@ module nfc_tb;
     apb_check(REG_CTRL, 32'd0, 32'hFFFF_FFFF, 1'b0, "CTRL");
     apb_check(REG_STATUS, 32'h0000_031F, 32'h0000_073F, 1'b0, "STATUS when idle");
     apb_check(REG_ERROR, 32'd0, 32'hFFFF_FFFF, 1'b0, "ERROR");
+    check_counts(32'd0, "ERRCOUNT after reset");
+    apb_write(REG_ERRCOUNT, 32'hFFFF_FFFF, 1'b0, "write to ERRCOUNT");
+    check_errors(4'h0, 32'd0, "ERROR and ERRCOUNT after a write to ERRCOUNT");
 
     // unmapped offsets
-    apb_check(12'h018, 32'd0, 32'hFFFF_FFFF, 1'b1, "unmapped 018");
+    apb_check(12'h01C, 32'd0, 32'hFFFF_FFFF, 1'b1, "unmapped 01C");
+    apb_write(12'h01C, 32'h1234_5678, 1'b1, "unmapped 01C");
     apb_check(12'h100, 32'd0, 32'hFFFF_FFFF, 1'b1, "unmapped 100");
     apb_check(12'hFFC, 32'd0, 32'hFFFF_FFFF, 1'b1, "unmapped FFC");
     apb_write(12'h020, 32'h1234_5678, 1'b1, "unmapped 020");
@@ -2280,26 +2615,184 @@ module nfc_tb;
     stray_request[2] = 17;
     idle_cycles(40);
     apb_check(REG_ERROR, 32'h0000_0004, 32'hFFFF_FFFF, 1'b0, "ERROR after a stray fill on bank 2");
+    check_counts(32'h0001_0000, "ERRCOUNT after a stray fill on bank 2");
     apb_write(REG_ERROR, 32'h0000_0004, 1'b0, "ERROR clear");
     apb_check(REG_ERROR, 32'd0, 32'hFFFF_FFFF, 1'b0, "ERROR after clear");
+    check_counts(32'd0, "ERRCOUNT after clear");
+
+    stray_counts();
+    clear_against_stray();
+    counts_across_sleep();
 
     // core domain in reset
+    for (int b = 0; b < BANKS; b++)
+      stray_request[b] = 20 + b;
+    idle_cycles(40);
+    check_errors(4'hF, 32'h0101_0101, "stray fills before the core reset");
     core_reset_begin();
     #100;
     apb_check(REG_SCRATCH, 32'd0, 32'hFFFF_FFFF, 1'b1, "SCRATCH with the core in reset");
     apb_write(REG_SCRATCH, 32'h1111_2222, 1'b1, "SCRATCH write with the core in reset");
     apb_check(REG_STATUS, 32'd0, 32'hFFFF_FFFF, 1'b1, "STATUS with the core in reset");
     apb_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0, "ID with the core in reset");
-    apb_check(12'h018, 32'd0, 32'hFFFF_FFFF, 1'b1, "unmapped with the core in reset");
+    apb_check(12'h01C, 32'd0, 32'hFFFF_FFFF, 1'b1, "unmapped with the core in reset");
+    apb_check(REG_ERRCOUNT, 32'd0, 32'hFFFF_FFFF, 1'b1, "ERRCOUNT with the core in reset");
+    apb_write(REG_ERRCOUNT, 32'h0000_0000, 1'b1, "ERRCOUNT write with the core in reset");
     core_reset_end();
+    first_count_read();
     wait_accepting(5000, "power-up after the APB checks");
     apb_check(REG_SCRATCH, 32'd0, 32'hFFFF_FFFF, 1'b0, "SCRATCH after the core reset");
+    check_errors(4'h0, 32'd0, "ERROR and ERRCOUNT after the core reset");
+    for (int b = 0; b < BANKS; b++)
+      stray_request[b] = 24 + b;
+    idle_cycles(40);
+    check_errors(4'hF, 32'h0101_0101, "first stray fills after the core reset");
+    apb_write(REG_ERROR, 32'h0000_000F, 1'b0, "ERROR clear after the core reset");
+    check_errors(4'h0, 32'd0, "ERROR and ERRCOUNT cleared after the core reset");
     fork
       random_stream(400, 'hF, 32, 'h140, 4, 20, 10);
     join_none
     stop_when_done();
     drain(10000, "traffic after the APB checks");
     stray_readback();
+  endtask
+
+  // stray fills on one bank, one line each, sent as credits allow
+  task automatic stray_fills(int bank, int count);
+    for (int i = 0; i < count; i++) begin
+      while (stray_request[bank] >= 0)
+        @(negedge clk);
+      stray_request[bank] = (13 * i + 5 * bank) % ENTRIES;
+    end
+    while (stray_request[bank] >= 0)
+      @(negedge clk);
+    idle_cycles(30);
+  endtask
+
+  task automatic timed_stray(int bank, int delay);
+    repeat (delay) @(negedge clk);
+    stray_request[bank] = 40 + bank;
+  endtask
+
+  task automatic stray_fills_all(int count0, int count1, int count2, int count3);
+    fork
+      stray_fills(0, count0);
+      stray_fills(1, count1);
+      stray_fills(2, count2);
+      stray_fills(3, count3);
+    join
+  endtask
+
+  task automatic stray_counts();
+    // one field per bank
+    stray_fills_all(3, 1, 4, 2);
+    check_errors(4'hF, 32'h0204_0103, "stray fills on every bank");
+    read_with_wdata(REG_ERROR, 32'h0000_000F, "ERROR read with ones on pwdata");
+    read_with_wdata(REG_ERRCOUNT, 32'h0204_0103, "ERRCOUNT read with ones on pwdata");
+    check_errors(4'hF, 32'h0204_0103, "ERRCOUNT after reads with ones on pwdata");
+    apb_write(REG_ERRCOUNT, 32'hFFFF_FFFF, 1'b0, "write of ones to ERRCOUNT");
+    check_errors(4'hF, 32'h0204_0103, "ERRCOUNT after a write of ones");
+    apb_write(REG_ERRCOUNT, 32'h0000_0000, 1'b0, "write of zeros to ERRCOUNT");
+    check_errors(4'hF, 32'h0204_0103, "ERRCOUNT after a write of zeros");
+    apb_write(REG_SCRATCH, 32'h0000_000F, 1'b0, "SCRATCH beside the counts");
+    check_errors(4'hF, 32'h0204_0103, "ERRCOUNT after a SCRATCH write");
+    apb_write(REG_ERROR, 32'h0000_0000, 1'b0, "ERROR write of zeros");
+    check_errors(4'hF, 32'h0204_0103, "ERRCOUNT after an ERROR write of zeros");
+    apb_write(REG_ERROR, 32'h0000_000A, 1'b0, "ERROR clear of banks 1 and 3");
+    check_errors(4'h5, 32'h0004_0003, "ERRCOUNT after clearing banks 1 and 3");
+    stray_fills_all(0, 2, 0, 1);
+    check_errors(4'hF, 32'h0104_0203, "stray fills after clearing banks 1 and 3");
+    apb_write(REG_ERROR, 32'h0000_000F, 1'b0, "ERROR clear of every bank");
+    check_errors(4'h0, 32'd0, "ERRCOUNT after clearing every bank");
+
+    // saturation at 255
+    stray_fills_all(254, 253, 254, 252);
+    check_errors(4'hF, 32'hFCFE_FDFE, "ERRCOUNT below saturation");
+    stray_fills_all(1, 2, 1, 3);
+    check_errors(4'hF, 32'hFFFF_FFFF, "ERRCOUNT at saturation");
+    stray_fills_all(40, 3, 1, 20);
+    check_errors(4'hF, 32'hFFFF_FFFF, "ERRCOUNT beyond saturation");
+    check_errors(4'hF, 32'hFFFF_FFFF, "saturated ERRCOUNT read again");
+    apb_write(REG_ERRCOUNT, 32'h0000_0000, 1'b0, "write of zeros to a saturated ERRCOUNT");
+    check_errors(4'hF, 32'hFFFF_FFFF, "saturated ERRCOUNT after a write of zeros");
+    apb_write(REG_ERROR, 32'h0000_0005, 1'b0, "ERROR clear of saturated banks 0 and 2");
+    check_errors(4'hA, 32'hFF00_FF00, "ERRCOUNT after clearing saturated banks 0 and 2");
+    stray_fills_all(3, 1, 1, 0);
+    check_errors(4'hF, 32'hFF01_FF03, "stray fills after clearing saturated banks");
+    apb_write(REG_ERROR, 32'h0000_000F, 1'b0, "ERROR clear after saturation");
+    check_errors(4'h0, 32'd0, "ERRCOUNT cleared after saturation");
+  endtask
+
+  // Each trial writes 1 to every ERROR bit while each bank gets one stray fill, that of bank b sent
+  // b cycles after the trial's offset. The offsets run from well before the clearing cycle to well
+  // after it, so some trial meets it. Each count is 2 or 3 before a trial, so that a lost clear or
+  // a lost pulse reads apart from the 1 that is expected.
+  task automatic clear_against_stray();
+    logic [31:0] flags;
+    logic [31:0] counts;
+    bit seen_clear [BANKS];
+    bit seen_set [BANKS];
+    for (int b = 0; b < BANKS; b++) begin
+      seen_clear[b] = 0;
+      seen_set[b] = 0;
+    end
+
+    for (int offset = 0; offset < 28; offset++) begin
+      stray_fills_all(2, 2, 2, 2);
+      @(negedge pclk);
+      fork
+        apb_write(REG_ERROR, 32'h0000_000F, 1'b0, "ERROR clear against stray fills");
+        timed_stray(0, offset);
+        timed_stray(1, offset + 1);
+        timed_stray(2, offset + 2);
+        timed_stray(3, offset + 3);
+      join
+      idle_cycles(40);
+      read_errors(flags, counts, $sformatf("clear against stray fills at offset %0d", offset));
+      for (int b = 0; b < BANKS; b++) begin
+        if (counts[8 * b +: 8] != {7'd0, flags[b]})
+          fail($sformatf("offset %0d: bank %0d count %0d with ERROR bit %0d, expected %0d", offset, b,
+                         counts[8 * b +: 8], flags[b], flags[b]));
+        if (flags[b])
+          seen_set[b] = 1;
+        else
+          seen_clear[b] = 1;
+      end
+    end
+
+    for (int b = 0; b < BANKS; b++)
+      if (!seen_clear[b] || !seen_set[b])
+        fail($sformatf("bank %0d: clears against stray fills gave cleared %0d and set %0d, both expected", b,
+                       seen_clear[b], seen_set[b]));
+    apb_write(REG_ERROR, 32'h0000_000F, 1'b0, "ERROR clear after the trials");
+    check_errors(4'h0, 32'd0, "ERRCOUNT after the trials");
+  endtask
+
+  // the counts sit in the core domain and are kept while the banks are off
+  task automatic counts_across_sleep();
+    stray_fills_all(1, 2, 0, 3);
+    check_errors(4'hB, 32'h0300_0201, "stray fills before a sleep");
+    sleep_enter("sleep with stray fills counted");
+    check_errors(4'hB, 32'h0300_0201, "ERRCOUNT with the banks off");
+    sleep_exit("wake-up with stray fills counted");
+    wait_accepting(5000, "wake-up with stray fills counted");
+    check_errors(4'hB, 32'h0300_0201, "ERRCOUNT after a wake-up");
+    apb_write(REG_ERROR, 32'h0000_000F, 1'b0, "ERROR clear after a wake-up");
+    check_errors(4'h0, 32'd0, "ERRCOUNT cleared after a wake-up");
+  endtask
+
+  // The access starts in the first pclk cycle after the core reset ends, so it may still see the
+  // reset and end with pslverr.
+  task automatic first_count_read();
+    logic [31:0] data;
+    bit error;
+    int length;
+    apb_access(1'b0, REG_ERRCOUNT, 32'd0, data, error, length);
+    if (!error && data !== 32'd0)
+      fail($sformatf("ERRCOUNT in the first cycle after the core reset reads %h", data));
+    if (length > apb_limit(REG_ERRCOUNT, 1'b0))
+      fail($sformatf("ERRCOUNT in the first cycle after the core reset took %0d pclk cycles", length));
+    $display("ERRCOUNT in the first cycle after the core reset: pslverr %0d, data %h", error, data);
   endtask
 
   // A dropped fill must leave the data array alone. Each stray fill names an entry whose last line
@@ -2330,6 +2823,7 @@ module nfc_tb;
       stray_request[2] = entry;
       idle_cycles(30);
       apb_check(REG_ERROR, 32'h0000_0004, 32'h0000_000F, 1'b0, $sformatf("stray fill on free entry %0d", entry));
+      check_counts(32'h0001_0000, $sformatf("count of a stray fill on free entry %0d", entry));
       apb_write(REG_ERROR, 32'h0000_0004, 1'b0, "ERROR clear after a stray fill on a free entry");
     end
     for (int k = 0; k < 4; k++) begin
@@ -2347,6 +2841,7 @@ module nfc_tb;
       if (repeat_fills[2] != 0)
         fail($sformatf("line %h: no fill was repeated", line));
       apb_check(REG_ERROR, 32'h0000_0004, 32'h0000_000F, 1'b0, $sformatf("repeated fill of line %h", line));
+      check_counts(32'h0001_0000, $sformatf("count of a repeated fill of line %h", line));
       apb_write(REG_ERROR, 32'h0000_0004, 1'b0, "ERROR clear after a repeated fill");
       send((k + 1) % PORTS, (k + 2) % PORTS, line);
       drain(3000, "line read back after a repeated fill");
@@ -2363,6 +2858,7 @@ module nfc_tb;
     drain(20000, "lines with repeated fills on every entry");
     repeat_fills[2] = 0;
     apb_check(REG_ERROR, 32'h0000_0004, 32'h0000_000F, 1'b0, "repeated fills on every entry");
+    check_counts(32'h0040_0000, "count of repeated fills on every entry");
     apb_write(REG_ERROR, 32'h0000_0004, 1'b0, "ERROR clear after repeated fills on every entry");
     for (int i = 0; i < ENTRIES; i++)
       send((i + 2) % PORTS, (i + 3) % PORTS, make_line(2, i % 32, 'h152 + i / 32));
@@ -2490,6 +2986,7 @@ module nfc_tb;
       "workload": test_workload();
       "random_ports": test_random_ports();
       "core_reset": test_core_reset();
+      "core_reset_apb": test_core_reset_apb();
       "apb_reset": test_apb_reset();
       "sleep": test_sleep();
       "bist": test_bist();
@@ -2506,8 +3003,13 @@ module nfc_tb;
 
   // watchdog
   initial begin
-    #60_000;
-    fail("watchdog: run exceeded 60 us of simulated time");
+    string name;
+    real limit_ns;
+    limit_ns = 60_000.0;
+    if ($value$plusargs("test=%s", name) && (name == "core_reset" || name == "core_reset_apb"))
+      limit_ns = 100_000.0;
+    #(limit_ns);
+    fail($sformatf("watchdog: run exceeded %0.0f us of simulated time", limit_ns / 1000.0));
     $fatal(1, "bench failed");
   end
 
