@@ -27,6 +27,8 @@ module nfc_tb;
   localparam int CUT_SCRATCH_WRITE = 0;
   localparam int CUT_STATUS_READ = 1;
   localparam int CUT_CTRL_WRITE = 2;
+  localparam int VIEW_EDGES = 4;
+  localparam int LONG_RESET_CYCLES = 40;
 
   // clocks, resets, power manager
   real  period_ns;
@@ -1654,6 +1656,96 @@ module nfc_tb;
       end
     $display("accesses against the release of a core reset: the latest with pslverr had its setup cycle begin %0.2f pclk cycles after the release, the earliest without %0.2f",
              latest_refused, earliest_normal);
+
+    // two core resets in a row against a write
+    double_reset_sweep(2);
+    double_reset_sweep(3);
+    double_reset_sweep(LONG_RESET_CYCLES);
+  endtask
+
+  // A second reset of two clk cycles falls shortly after the third pclk edge after the release of
+  // the first, and a SCRATCH write has its setup cycle end at one of the pclk edges 3 to 7 after
+  // that release. The APB side's view can then read high for a single cycle between the two
+  // resets. It reads high again only after the fourth pclk edge after the second release, so a
+  // write taken up earlier must end with pslverr and leave SCRATCH at 0.
+  task automatic double_reset_sweep(int first_cycles);
+    int trials;
+    int refused;
+    int normal;
+    bit error;
+
+    trials = 0;
+    refused = 0;
+    normal = 0;
+    for (int step = 0; step <= 16; step++)
+      for (int setup_edge = 3; setup_edge <= 7; setup_edge++) begin
+        double_reset(first_cycles, 0.5 * step, setup_edge, {8'hDB, first_cycles[7:0], step[7:0], setup_edge[7:0]},
+                     error);
+        trials++;
+        if (error)
+          refused++;
+        else
+          normal++;
+      end
+    apb_write(REG_SCRATCH, 32'h6A3C_0F59, 1'b0, "scratch after two core resets in a row");
+    apb_check(REG_SCRATCH, 32'h6A3C_0F59, 32'hFFFF_FFFF, 1'b0, "scratch read after two core resets in a row");
+    $display("two core resets in a row, the first of %0d clk cycles, against a SCRATCH write: %0d trials, %0d with pslverr, %0d normal",
+             first_cycles, trials, refused, normal);
+  endtask
+
+  task automatic double_reset(input int first_cycles, input real offset_ns, input int setup_edge,
+                              input logic [31:0] value, output bit error);
+    string what;
+    logic [31:0] data;
+    int length;
+    int release_edges;
+    int second_release_edges;
+
+    what = $sformatf("SCRATCH write with its setup cycle ending at pclk edge %0d after a core reset of %0d clk cycles, with a second reset %0.1f ns after edge 3",
+                     setup_edge, first_cycles, offset_ns);
+
+    // first reset, released mid-cycle
+    @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (first_cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    low_run = 0;
+    reset_expected = rt_sleep_req == 1'b0;
+    release_edges = pclk_edges;
+
+    fork
+      begin
+        repeat (3) @(posedge pclk);
+        #(offset_ns);
+        rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        low_run = 0;
+        reset_expected = rt_sleep_req == 1'b0;
+        second_release_edges = pclk_edges;
+      end
+      begin
+        repeat (setup_edge - 1) @(posedge pclk);
+        @(negedge pclk);
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = 1'b1;
+        paddr = REG_SCRATCH;
+        pwdata = value;
+        apb_complete(REG_SCRATCH, data, error, length);
+      end
+    join
+
+    if (length > apb_limit(REG_SCRATCH, 1'b0))
+      fail($sformatf("%s: took %0d pclk cycles", what, length));
+    if (!error && release_edges + setup_edge - second_release_edges <= VIEW_EDGES)
+      fail($sformatf("%s: completed without pslverr, taken up at pclk edge %0d after the second release",
+                     what, release_edges + setup_edge - second_release_edges));
+    wait_accepting(5000, what);
+    apb_check(REG_SCRATCH, error ? 32'd0 : value, 32'hFFFF_FFFF, 1'b0, {what, ", SCRATCH after the bring-up"});
   endtask
 
   task automatic cut_sweep(int kind, int cycles, real step_ns, real last_ns, logic [31:0] expected);
@@ -3007,7 +3099,7 @@ module nfc_tb;
     real limit_ns;
     limit_ns = 60_000.0;
     if ($value$plusargs("test=%s", name) && (name == "core_reset" || name == "core_reset_apb"))
-      limit_ns = 100_000.0;
+      limit_ns = 150_000.0;
     #(limit_ns);
     fail($sformatf("watchdog: run exceeded %0.0f us of simulated time", limit_ns / 1000.0));
     $fatal(1, "bench failed");
