@@ -356,12 +356,14 @@ in parentheses. The last column says whether the cover exists now.
      - peak-window-01, peak window of ``+test=workload``
      - yes
 
-Release 1.1 ECO
----------------
+ERRCOUNT ECO
+------------
 
-The ERRCOUNT register of release 1.1, made as an ECO on the released top (*Cirebon-NFC release 1.1
-ECO*), was reviewed the same way, from the requirements, the change and the ECO's plan alone.
-Faults E1 to E10 came from that review.
+The ERRCOUNT register, first made as an ECO on the routed top of commit ddff89f (*Cirebon-NFC
+ERRCOUNT ECO*), was reviewed the same way, from the requirements, the change and the ECO's plan
+alone. Faults E1 to E10 came from that review. The rows that the ECO's runs cover name eco-01,
+the ECO's complete run on the top of commit 8210311. The RTL now contains the register, and the
+top is laid out with it.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +386,7 @@ Faults E1 to E10 came from that review.
        leaves, and the ECO reports each touched leaf's sinks.
      - ECO sign-off ``clocks`` and ``slack``, flat clock-tree check on the
        ECO'd top
-     - see eco-01
+     - eco-01
    * - E2
      - The plan has no timing repair. Removed cone cells may include hold
        buffers, and the new scan links join leaves that can be 30 ps apart,
@@ -394,7 +396,7 @@ Faults E1 to E10 came from that review.
        new and changed nets, with the start cells locked.
      - ECO sign-off ``slack`` in every mode, scan shift simulation of the
        ECO'd netlist
-     - see eco-01
+     - eco-01
    * - E3
      - Scan flops have an inverted output only. Taking a leaf as "the
        register's output net" would invert every cone input if synthesis
@@ -414,7 +416,7 @@ Faults E1 to E10 came from that review.
        scan enable is the net that drives the scan enable of the flop
        ahead of which it is stitched.
      - ECO sign-off ``electrical`` and ``slack``
-     - see eco-01
+     - eco-01
    * - E5
      - A read of 0x018 in the first pclk cycle after the core reset ends
        completes with ``pslverr``, while the plan said this happens only
@@ -443,7 +445,7 @@ Faults E1 to E10 came from that review.
        flops go ahead of an APB register of the
        core clock.
      - ECO sign-off ``crossings``
-     - see eco-01
+     - eco-01
    * - E8
      - The plan listed ``prdata`` and ``in_transfer`` among the changed
        registers, which do not depend on the new decode.
@@ -458,8 +460,8 @@ Faults E1 to E10 came from that review.
      - CI ran only the patched design's bench, so a lost saturation case
        would pass CI.
      - low
-     - CI runs lock, design, bench, mutants and coverage on the patched
-       design, and the patched model's self-test.
+     - CI runs lock, design, bench, mutants and coverage on the design,
+       whose RTL contains ERRCOUNT, and the model's self-test.
      - ``make ci``
      - yes
    * - E10
@@ -471,3 +473,73 @@ Faults E1 to E10 came from that review.
        bench checks the rule only from reads with no stray fill in flight.
      - ``+test=errors``
      - yes, with the weakness listed
+
+APB crossing and the core reset
+-------------------------------
+
+The repair of the APB crossing against short core resets was reviewed the same way, twice, from the
+requirements, the change and the specification alone, with scratch simulations of the crossing that
+swept core resets of 2.3 to 200 ns in 0.25 ns steps against single and back-to-back accesses, APB
+resets and both resets together. A1 and A2 were found before the review, A3 to A5 by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Exists
+   * - A1
+     - A SCRATCH write whose access cycle holds a core reset of 2.3 ns
+       ends with ``pslverr``, but the core side leaves reset while the APB
+       side still holds its request and serves it, so SCRATCH reads the
+       written value after the bring-up.
+     - high
+     - After its reset the core side serves requests only once the APB
+       side's view of the core reset, synchronized back, has shown the
+       reset and then the release.
+     - ``+test=core_reset`` sweeps of cut writes, reads and CTRL writes
+     - yes
+   * - A2
+     - The APB side reads ``core_up``, which falls at any time in a
+       ``pclk`` cycle, in the next state of several flops. If ``pending``
+       sees the fall at one edge and ``pready`` at the next, the access
+       never completes and APB hangs until ``presetn``.
+     - high
+     - ``core_up`` passes a two-flop synchronizer, and the APB side reads
+       only its output.
+     - ``make check-reset-views`` and its bad input
+     - yes
+   * - A3
+     - With A1's first fix (serve after seeing the request low), a short
+       core reset that begins in the two ``pclk`` cycles before a request
+       rises is over before the request arrives, while the APB side's late
+       view still shows the core up. The write is served after the reset
+       and ends with ``pslverr``.
+     - high
+     - The fix of A1, which waits for the APB side's own view.
+     - ``+test=core_reset`` sweeps, whose offsets start in the setup cycle
+     - yes
+   * - A4
+     - A read that the APB side completes in the two cycles before its view
+       shows a new core reset returns 0 without error, because the reset
+       cleared the held read data.
+     - medium
+     - The read data is kept through a core reset and cleared with the
+       acknowledge.
+     - ``+test=core_reset`` sweep of cut STATUS reads
+     - yes
+   * - A5
+     - A second short core reset that begins just after the APB side's view
+       samples the first release: the view is high for one cycle, the APB
+       side takes up a write, and the core side, which saw the first
+       reset's low, serves it after the second reset while the access ends
+       with ``pslverr``.
+     - medium
+     - A new access is taken up only once the view has been high for two
+       cycles.
+     - ``+test=core_reset`` double-reset sweep
+     - yes

@@ -388,8 +388,12 @@ DOWN, 6 BIST and 7 BIST_RESET.
      - completes in its first access cycle with ``pslverr`` 1 and read data
        0
    * - core reset during a pending core-domain access
-     - the access ends with ``pslverr`` 1 and read data 0. A write may or
-       may not have taken effect before the reset.
+     - the access ends with ``pslverr`` 1 and read data 0. A write takes
+       effect only if the core side made it before the reset, which then
+       returns the register to its reset value. The slave sees the core reset
+       two ``pclk`` edges late, so ``pready`` can still rise without error at
+       one of the first two ``pclk`` edges after the reset begins. The access
+       then returns the read data of before the reset.
 
 
 Bank ports
@@ -648,7 +652,9 @@ specification in *Protocol model check*.
        credits
      - The bank's two initial credit pulses do not reach ``fillB_credit``.
    * - an APB access to a core-domain register while the core is in reset
-     - Completes at once with ``pslverr`` 1 and read data 0.
+     - Completes with ``pslverr`` 1 and read data 0, in its first access
+       cycle once the slave's view shows the reset, two ``pclk`` edges after
+       the reset begins, and before that as a pending access.
    * - an APB reset during a core-domain access
      - The access is abandoned, and a write may or may not take effect. The
        next core-domain access waits until the crossing is idle.
@@ -667,9 +673,11 @@ First cycle after a reset
      - ``reqP_ready`` is low, and a request waits until the sequencer
        reaches ON (see Core reset alone in the design specification). With
        ``rt_sleep_req`` high at the release it stays low. An APB access to
-       a core-domain register that starts within three ``pclk`` cycles of
-       the release may end with ``pslverr``, and a later one completes
-       normally.
+       a core-domain register whose setup cycle begins within six ``pclk``
+       cycles of the release may end with ``pslverr`` and takes no effect,
+       and a later one completes normally. The slave's view of the release
+       comes four cycles after it, and each of its two synchronizers can add
+       a cycle.
    * - APB (``presetn`` rises)
      - A read of ID whose setup cycle is one of the first two ``pclk``
        cycles after the rise can take up to two wait states, and a later one

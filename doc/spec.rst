@@ -677,7 +677,11 @@ The synchronizers are two-flop ``nfc_sync`` cells.
        while it is high
    * - core reset state
      - ``clk`` to ``pclk``
-     - ``rst_n`` through a reset synchronizer of the ``pclk`` domain
+     - ``rst_n`` through a reset synchronizer of the ``pclk`` domain and a
+       synchronizer behind it, which no reset clears
+   * - APB side's view of the core reset
+     - ``pclk`` to ``clk``
+     - level through a synchronizer
 
 All flops use synchronous resets, because the ASAP7 scan flops have no
 asynchronous reset. Only the reset synchronizers (``nfc_reset_sync``) take
@@ -734,10 +738,25 @@ selects ahead of the return registers. Miss outputs and credits are held at
 0 by the clamps, and fills are ignored by the holds. The L1's link logic
 must be reset by the same ``rst_n``.
 
-The APB side sees the core reset through its synchronizer. An access to a
-core-domain register completes at once with ``pslverr`` while it shows
-reset, and an access pending when the reset arrives also ends with
-``pslverr``. The ID register stays readable.
+The APB side sees the core reset through its reset synchronizer and the
+synchronizer behind it, two ``pclk`` edges after the reset begins. An access
+to a core-domain register completes at once with ``pslverr`` while this view
+shows reset, and an access pending when it shows the reset also ends with
+``pslverr``. A new access is taken up only once the view has been high for
+two cycles, because a release that lasts one cycle in the view can have been
+sampled just before another short core reset. The ID register stays
+readable.
+
+A request raised from the late view can reach the core side just after a
+short core reset has ended. After its reset the core side therefore serves
+requests only once the APB side's view, synchronized back into the core
+domain, has shown the reset and then the release. By then the APB side has
+ended every access that it took up before it saw the reset. A write cut by a
+core reset thus takes effect only if the core side made it before the reset,
+which then clears it. The read data of a served access is kept through a
+core reset and cleared with the acknowledge, so that an access which the APB
+side completes in the two cycles before its view shows the reset returns the
+data of before the reset.
 
 APB reset alone
 ---------------
@@ -1793,7 +1812,11 @@ they pass again at both settings, on the RTL only.
    * - ``+test=core_reset``
      - core reset in mid-traffic, and a request in the first cycle after; a
        core reset one pclk edge into an APB access, which ends with
-       ``pslverr``
+       ``pslverr``; SCRATCH writes, STATUS reads and CTRL writes cut by core
+       resets of two and three clk cycles at offsets across the setup and
+       access cycles, each followed by a read-back after the bring-up; two
+       short core resets in a row against a write; trains of accesses
+       through a core reset's release
    * - ``+test=apb_reset``
      - APB reset during a core-domain access, and an access in the first
        cycle after
@@ -1826,7 +1849,7 @@ they pass again at both settings, on the RTL only.
    * - ``+test=errors``
      - stray fills and APB errors, stray fills on free entries whose last
        line is still resident and read back, and fills repeated on every
-       entry. From release 1.1 also ERRCOUNT: a count on every bank, more
+       entry. ERRCOUNT: a count on every bank, more
        than 255 stray fills on every bank, clearing writes swept over 28
        offsets against a stray fill on each bank, counts kept through a
        sleep, an access in the first cycle after a core reset and the
