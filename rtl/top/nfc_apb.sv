@@ -40,6 +40,7 @@ module nfc_apb (
   logic        core_up;
   logic        core_ready;
   logic        core_ready_previous;
+  logic [2:0]  view_settle;
   logic        start;
   logic        in_transfer;
   logic        mapped;
@@ -81,12 +82,13 @@ module nfc_apb (
   );
 
   // core_up falls at any time in a pclk cycle, so the apb side reads it only through a synchronizer.
-  // The synchronizer is never reset, so that an apb reset cannot hide a core reset from the core side.
+  // The view reads low in an apb reset, so that the core side also sees a low when an apb reset
+  // covers a core reset, and no transfer is taken up until the view has filled again.
   nfc_sync #(
-    .RESET_VALUE (1)
+    .RESET_VALUE (0)
   ) u_core_up_sync (
     .clk      (pclk),
-    .rst_n    (1'b1),
+    .rst_n    (apb_reset_n),
     .data_in  (core_up),
     .data_out (core_ready)
   );
@@ -94,7 +96,13 @@ module nfc_apb (
   // A rise of core_ready that lasts one cycle can be a release sampled just before another short core
   // reset, so a new access is taken up only once core_ready has been high for two cycles.
   always_ff @(posedge pclk) begin
-    core_ready_previous <= core_ready;
+    if (!apb_reset_n) begin
+      core_ready_previous <= 1'b0;
+      view_settle <= '0;
+    end else begin
+      core_ready_previous <= core_ready;
+      view_settle <= {view_settle[1:0], 1'b1};
+    end
   end
 
   // handshake synchronizers
@@ -109,13 +117,13 @@ module nfc_apb (
     .data_out (acknowledge_sync)
   );
 
-  // After a core reset the request reads high until its real level has come through, so the read
-  // data of an access that the apb side may still complete is kept until the request falls.
+  // The request synchronizer is not reset by the core reset, so the read data of an access that the apb
+  // side may still complete is kept through the reset until the request falls.
   nfc_sync #(
-    .RESET_VALUE (1)
+    .RESET_VALUE (0)
   ) u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .data_in  (request),
     .data_out (request_sync)
   );
@@ -132,7 +140,7 @@ module nfc_apb (
   // apb side
   // a transfer is taken up on psel alone, so one whose setup phase fell into the reset release
   // is still answered, with wait states.
-  assign start = psel && !in_transfer;
+  assign start = psel && !in_transfer && view_settle[2];
   assign register_index = paddr[4:2];
   assign mapped = paddr[11:5] == 7'd0 && paddr[1:0] == 2'd0 && register_index <= REG_ERRCOUNT;
 
@@ -204,6 +212,17 @@ module nfc_apb (
   // which time every request of before has been ended.
   assign core_access = request_sync && !acknowledge && serving;
 
+  // read data
+  // It is held through a core reset while the request stays high, since the apb side may still complete
+  // an acknowledged access then, and it is cleared once the request is low.
+  always_ff @(posedge clk) begin
+    if (rst_n && core_access) begin
+      core_rdata <= read_value;
+    end else if (!request_sync) begin
+      core_rdata <= '0;
+    end
+  end
+
   always_comb begin
     case (hold_index)
       REG_STATUS: read_value = {21'd0, state_code, 2'd0, bist_busy, powered_on, bank_idle};
@@ -253,13 +272,10 @@ module nfc_apb (
         serving <= 1'b1;
       end
 
-      // read data is held through a core reset and cleared with the acknowledge
       if (core_access) begin
         acknowledge <= 1'b1;
-        core_rdata <= read_value;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
-        core_rdata <= '0;
       end
 
       if (core_access && hold_write && hold_index == REG_CTRL) begin

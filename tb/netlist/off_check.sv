@@ -219,7 +219,8 @@ module off_check;
     apb_read(12'h00C, 1'b0, data);
     apb_read(12'h010, 1'b0, data);
     apb_read(12'h014, 1'b0, data);
-    apb_read(12'h018, 1'b1, data);
+    apb_read(12'h018, 1'b0, data);
+    apb_read(12'h01C, 1'b1, data);
     while (off_cycles < OFF_CYCLES)
       @(negedge nfc_tb.clk);
     checking = 0;
