@@ -543,3 +543,28 @@ resets and both resets together. A1 and A2 were found before the review, A3 to A
        cycles.
      - ``+test=core_reset`` double-reset sweep
      - yes
+   * - A6
+     - With the fixes of A1 to A5, the view of the core reset and its
+       previous cycle were never reset and the read data was cleared only
+       after the release, so the four-state run with the banks off found them
+       unknown at the release of a 13 ns power-up reset.
+     - medium
+     - The view reads low in an APB reset and no transfer is taken up until
+       it has filled again, the request synchronizer is not reset, and the
+       read data clears whenever the request is low.
+     - ``make netsim-off``; the scratch sweeps again, with a monitor of every
+       flop of the crossing at power-up
+     - yes
+   * - A7
+     - After A6's fix the request synchronizer has no reset, so when the
+       core reset ends before the APB reset has met a ``pclk`` edge (``pclk``
+       starting late, or both resets shorter than their minimum), the
+       synchronizer and the read data are unknown for a few ``clk`` cycles
+       after the release. Nothing is served then, since the core side waits
+       for the APB side's view.
+     - low
+     - No change in the design. The specification requires the core reset
+       to stay low at power-up until ``presetn`` has been low for two
+       ``pclk`` edges.
+     - the scratch sweeps' power-up runs
+     - yes, as a rule for the chip

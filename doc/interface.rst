@@ -230,7 +230,8 @@ transfer whose setup cycle fell into the release of ``presetn`` is still
 answered, with wait states. An access to ID completes in its first access
 cycle. An access to a core-domain register is carried over a four-phase
 crossing and completes at most 8 ``pclk`` cycles after the end of its setup
-cycle. After it, the next core-domain access waits with ``pready`` low until
+cycle. The first cycles after an APB reset take longer (see First cycle
+after a reset). After it, the next core-domain access waits with ``pready`` low until
 the crossing's acknowledge has returned to 0, and completes at most 12
 ``pclk`` cycles after the end of its setup cycle.
 
@@ -679,10 +680,13 @@ First cycle after a reset
        comes four cycles after it, and each of its two synchronizers can add
        a cycle.
    * - APB (``presetn`` rises)
-     - A read of ID whose setup cycle is one of the first two ``pclk``
-       cycles after the rise can take up to two wait states, and a later one
-       completes in its first access cycle. A core-domain access completes
-       normally, with wait states until the crossing is idle.
+     - The slave takes up no transfer until three ``pclk`` cycles after its
+       reset synchronizer releases. A read of ID whose setup cycle is one of
+       the first five ``pclk`` cycles after the rise can therefore take up to
+       five wait states, and a later one completes in its first access
+       cycle. A core-domain access completes normally, with wait states until
+       the crossing is idle, at most 9 ``pclk`` cycles after the end of its
+       setup cycle.
    * - bank (the sequencer releases the bank reset)
      - ``lane_ready`` is low during the tag walk, and the top keeps
        ``reqP_ready`` low until ON. Fills are ignored until the walk ends.

@@ -698,10 +698,13 @@ the reset pins directly.
      - pin, core domain
      - asserted asynchronously and released synchronously by
        ``nfc_reset_sync``. Must be held low for at least two ``clk`` cycles
-       with the clock running.
+       with the clock running. At power-up it must stay low until
+       ``presetn`` has been low for two ``pclk`` edges, so that the APB
+       crossing's request is known when the core side leaves reset.
    * - ``presetn``
      - pin, APB domain
-     - likewise in the ``pclk`` domain, at least four ``pclk`` cycles
+     - likewise in the ``pclk`` domain, at least four ``pclk`` cycles with
+       the clock running
    * - bank ``rst_n``
      - ``u_pwr``
      - synchronous, asserted for eight cycles with the bank clock running
@@ -753,17 +756,21 @@ requests only once the APB side's view, synchronized back into the core
 domain, has shown the reset and then the release. By then the APB side has
 ended every access that it took up before it saw the reset. A write cut by a
 core reset thus takes effect only if the core side made it before the reset,
-which then clears it. The read data of a served access is kept through a
-core reset and cleared with the acknowledge, so that an access which the APB
-side completes in the two cycles before its view shows the reset returns the
-data of before the reset.
+which then clears it. The request synchronizer of the core side is not
+reset, and the read data of a served access is kept through a core reset
+while the request stays high and cleared once it is low. An access which the
+APB side completes in the two cycles before its view shows the reset
+therefore returns the data of before the reset.
 
 APB reset alone
 ---------------
 
 An APB reset returns only the ``pclk`` side of ``u_apb`` to its reset state,
 and drops the request of any pending crossing. The core side returns its
-acknowledge to 0 by itself. The acknowledge synchronizer of the ``pclk``
+acknowledge to 0 by itself. The view of the core reset reads low during the
+APB reset, so that the core side also sees a low when an APB reset covers a
+core reset, and the APB side takes up no transfer until the view has filled
+again, three ``pclk`` cycles after its reset synchronizer releases. The acknowledge synchronizer of the ``pclk``
 side resets to 1 and reads high until the true level has passed through, and
 the ``pclk`` side keeps ``pready`` low on a new core-domain access until it
 sees the acknowledge at 0. No request is therefore raised while the core
