@@ -67,6 +67,6 @@ it would need the bank signed off again, and trial B alone met the targets, so i
 Result
 ------
 
-The settings of trial B, on the RTL of the APB crossing's repair, gave 555.7 ps of insertion delay
-and 78.8 ps of skew at SS (421.6 and 65.7 ps at TT, 348.8 and 61.1 ps at FF), and flat setup of
-+13.9 ps in func at SS with hold +7.2 ps at FF (top-signoff-12).
+The settings of trial B, on the RTL of the APB crossing's repair (commit 5588d75), gave 552.8 ps
+of insertion delay and 76.6 ps of skew at SS (421.1 and 65.8 ps at TT, 347.8 and 60.6 ps at FF),
+and flat setup of +40.1 ps in func at SS with hold +9.5 ps at FF (top-signoff-12).
