@@ -13,26 +13,22 @@ block only through bumps over its area.
 The function, ports and registers are given in *Cirebon-NFC design
 specification* and *Cirebon-NFC ports and registers*, and are not repeated
 here. Each figure below names the run that gave it, as listed in the project's
-run table. The drop figures are those of the layouts of commit 8971ed1 (runs
-bank-signoff-15, top-signoff-11 and top-ir-probe-05, record top-signoff-11),
-and the others those of commit fb1eef7 (runs bank-signoff-11, top-route-10
-and top-signoff-07, record peak-window-01), unless a row names another run.
-The bank is signed off (SIGNOFF PASS). The top is not: its whole sign-off on
-the layouts of 8971ed1 (top-signoff-11) missed setup by 9.7 ps at SS on the
-fill inputs of bank 2, with the die-area goal open. Release 1.1 adds the
-ERRCOUNT register as an ECO on the top (*Cirebon-NFC release 1.1 ECO*), whose
-views have not been written yet. The items that stay open are listed under
-Open items and estimates.
+run table. The hand-off views are written by ``make handoff`` from the layouts of
+commit 5588d75 (runs bank-signoff-16, top-signoff-12 and top-ir-probe-06, record
+top-signoff-12), and a figure that comes from an earlier layout names its run.
+The bank is signed off (SIGNOFF PASS). The top's sign-off gives SIGNOFF OPEN,
+with every check passed and the die-area goal open. The items that stay open
+are listed under Open items and estimates.
 
 
 Outline
 =======
 
-The die is 345.924 by 247.05 um (85,461 um², 1.40:1), with its origin at the
-southwest corner and a margin of 1.08 um on each side (top-route-09). The
+The die is 347.976 by 248.94 um (86,625 um², 1.40:1), with its origin at the
+southwest corner and a margin of 1.08 um on each side (top-signoff-12). The
 banks are horizontal stripes, bank 0 at the south, between the top's column on
 the west and a narrow strip on the east that holds the clamps and holds of the
-miss and fill ports. The channels between the stripes are 0.96 um tall
+miss and fill ports. The channels between the stripes are 1.536 um tall
 (derived).
 
 .. list-table::
@@ -43,24 +39,24 @@ miss and fill ports. The channels between the stripes are 0.96 um tall
      - y (um)
    * - top column
      - 0 to 71.28
-     - 0 to 247.05
+     - 0 to 248.94
    * - bank 0
-     - 71.28 to 340.524
+     - 71.28 to 342.576
      - 1.152 to 61.632
    * - bank 1
-     - 71.28 to 340.524
-     - 62.592 to 123.072
+     - 71.28 to 342.576
+     - 63.168 to 123.648
    * - bank 2
-     - 71.28 to 340.524
-     - 124.032 to 184.512
+     - 71.28 to 342.576
+     - 125.184 to 185.664
    * - bank 3
-     - 71.28 to 340.524
-     - 185.472 to 245.952
+     - 71.28 to 342.576
+     - 187.2 to 247.68
    * - east strip
-     - 340.524 to 345.924
-     - 0 to 247.05
+     - 342.576 to 347.976
+     - 0 to 248.94
 
-Each bank is the same 269.244 by 60.48 um block (bank-signoff-09), placed
+Each bank is the same 271.296 by 60.48 um block (bank-signoff-16), placed
 unrotated and unmirrored. The outline follows from the bank's width and is
 derived again after each bank synthesis (see Die in the design
 specification), so it changes only with the bank's width.
@@ -69,10 +65,10 @@ specification), so it changes only with the bank's width.
 Pins
 ====
 
-The block has 2,719 signal pins (top-route-09). West and east pins lie on M4
+The block has 2,719 signal pins (top-signoff-12). West and east pins lie on M4
 and M6, and south pins on M5 and M7. Bus bits ascend to the north on the west
 and east edges and to the east on the south edge. The positions below are
-those of the final layout of top-route-09. The pin script derives them from
+those of the final layout of top-signoff-12. The pin script derives them from
 the die and the bank stripes, so they move only with the die.
 
 .. list-table::
@@ -84,11 +80,11 @@ the die and the bank stripes, so they move only with the die.
      - Contents
    * - west
      - 1,432
-     - M4 (824), M6 (608)
+     - M4 (811), M6 (621)
      - request and return ports
    * - east
      - 1,188
-     - M4 (676), M6 (512)
+     - M4 (680), M6 (508)
      - miss and fill ports, 297 a bank
    * - south
      - 99
@@ -122,32 +118,32 @@ of each channel beside it, and over the die's margin for ports 0 and 3.
      - 6.544
    * - ``ret0_*``
      - 322
-     - 6.732
-     - 62.096
+     - 6.800
+     - 62.352
    * - ``req1_*``
      - 36
-     - 62.124
-     - 68.172
+     - 62.412
+     - 68.496
    * - ``ret1_*``
      - 322
-     - 68.364
-     - 123.536
+     - 68.652
+     - 124.332
    * - ``req2_*``
      - 36
-     - 123.564
-     - 129.612
+     - 124.428
+     - 130.476
    * - ``ret2_*``
      - 322
-     - 129.804
-     - 184.976
+     - 130.668
+     - 186.384
    * - ``req3_*``
      - 36
-     - 185.004
-     - 191.052
+     - 186.444
+     - 192.528
    * - ``ret3_*``
      - 322
-     - 191.244
-     - 246.544
+     - 192.684
+     - 248.364
 
 East pins
 ---------
@@ -170,16 +166,16 @@ The miss and fill pins of each bank lie at that bank's height, in the order
      - 61.072
    * - 1
      - 297
-     - 63.120
-     - 122.512
+     - 63.756
+     - 123.084
    * - 2
      - 297
-     - 124.560
-     - 183.952
+     - 125.712
+     - 185.104
    * - 3
      - 297
-     - 186.000
-     - 245.392
+     - 187.788
+     - 247.116
 
 South pins
 ----------
@@ -239,7 +235,7 @@ Routing layers
 
 The banks route signals on M1 to M6 and carry their grid on M1 to M6. The top
 routes signals on M1 to M7 in the column, the channels and the east strip, and
-none over the banks. In the final layout of top-route-09 no top wire lies on
+none over the banks. In the final layout of top-signoff-12 no top wire lies on
 M8 or M9, and none enters a bank's outline beyond the pins on its edges. The
 top's grid takes all of M7 to M9 over the banks, and M1, M2 and M5 to M9 in
 the column and the east strip.
@@ -248,7 +244,7 @@ the column and the east strip.
    :header-rows: 1
 
    * - Layer
-     - Use in the block (top-route-09)
+     - Use in the block (top-signoff-12)
    * - M1 to M6
      - Cells, signals and grid of the banks inside their stripes. The top's
        cells and signals in the column, the channels and the east strip, and
@@ -260,19 +256,20 @@ the column and the east strip.
        top's vertical signals, VDD and VSS pairs every 10.8 um in the column
        and one VDD and VSS pair in the east strip.
    * - M8
-     - Horizontal straps 2 um wide and 1 um apart in the order VDD_RT, VSS,
-       VDD_RT, VSS, VDD_RT, VSS, VDD, repeated every 21 um. The VDD and VSS
-       straps cross the whole die, and the VDD_RT straps run over the banks
-       only.
+     - Horizontal straps 2 um wide and 1 um apart. Every other strap is VSS
+       and runs across the die. The straps between them are VDD_RT over the
+       banks and VDD over the column and the east strip, so each net repeats
+       every 6 um.
    * - M9
      - Vertical straps 2 um wide and 1 um apart, VSS and VDD in turn over the
        column and VDD_RT and VSS in turn over the banks, so each net repeats
-       every 6 um. The straps are the block's supply pins.
+       every 6 um, and one VDD strap over the east strip. The straps are the
+       block's supply pins.
 
-VDD reaches the miss and fill gates in the east strip on one M8 strap in
-seven and on the strip's own M7 pair. No metal layer over the block is left to
-the chip's wires. The chip reaches the block at its edge pins and its supplies
-at the bumps.
+VDD reaches the miss and fill gates in the east strip on the strip's own M9
+strap, on the VDD pieces of M8 over the strip and on the strip's own M7 pair.
+No metal layer over the block is left to the chip's wires. The chip reaches
+the block at its edge pins and its supplies at the bumps.
 
 
 Bumps and supply current
@@ -282,11 +279,11 @@ The committed bump map (``doc/bump_map.csv``) gives each bump's name, net,
 centre and pad size, and is the reference. It holds 35 bumps with 25 um pads
 at a 50 um pitch, in rows A to E (y = 24.470 to 224.470 um, centred on the
 die) and columns 1 to 7 (x = 34.396 to 334.396 um, the last pad ending at
-the core's east edge). Column 1 is centred over the top column and carries
-VDD and VSS. Columns 2 to 7 lie over the banks and carry VDD_RT and VSS in
-turn, as on a checkerboard, except C7, which carries VDD to the east strip's
-own M9 strap (from commit 8971ed1). This map replaces that of release 1.0, whose
-columns stood at x = 13.58 to 313.58 um, two of them over the column.
+the core's east edge). Column 1 lies over the top column and carries VDD and
+VSS. Columns 2 to 7 lie over the banks and carry VDD_RT and VSS in turn, as
+on a checkerboard, except C7, which carries VDD to the east strip's own M9
+strap. This map replaces that of release 1.0, whose columns stood at
+x = 13.58 to 313.58 um, two of them over the column.
 
 .. list-table::
    :header-rows: 1
@@ -309,16 +306,17 @@ columns stood at x = 13.58 to 313.58 um, two of them over the column.
      - 2, 4 and 6 in rows B, D, 3 and 5 in rows A, C, E, and 7 in rows A, E
 
 Under each pad lie M9 straps of two nets, VDD and VSS over the column and
-VDD_RT and VSS over the banks, so a bump must be connected to the straps of
-its own net only. Sign-off's IR analysis feeds each net at points on every M9
+VDD_RT and VSS over the banks, and under the pads of column 7 also the east
+strip's VDD strap, so a bump must be connected to the straps of its own net
+only. Sign-off's IR analysis feeds each net at points on every M9
 strap of that net that lies wholly under one of its pads, with ideal supplies
 there. The drop of the package and bumps is therefore outside the block's
 budget.
 
 The currents below are at the slow corner (0.63 V) on the peak window of the
 workload run, which takes one fill beat per bank and cycle. Each bank draws
-74.9 mW (bank-signoff-11). The top's own power on VDD and the whole block's
-power on VSS come from top-signoff-07. Currents are power over 0.63 V
+75.3 mW (bank-signoff-16). The top's own power on VDD and the whole block's
+power on VSS come from top-signoff-12. Currents are power over 0.63 V
 (derived). The specification's IR target is set at 1.25 times this power,
 which the last column gives.
 
@@ -369,7 +367,7 @@ the top.
    * - bank, VDD_RT / VSS
      - 0.47% / 0.47%
      - 0.7%
-     - bank-signoff-15
+     - bank-signoff-16
    * - top, VDD
      - 0.90% (5.64 mV, at the column's west edge)
      - 1.7%
@@ -408,9 +406,9 @@ The tree is balanced to the specification's insertion delay of at most 595 ps
 from the ``clk`` pin to each register, flat across the hierarchy, which
 matches the traversal unit's. Skew between registers that exchange data is
 limited to 100 ps. The project's clock-tree check (``make check-clock-tree``)
-takes the insertion delay as the latest register's arrival and the skew as the
-spread between the earliest and the latest of all registers and macro clock
-pins.
+reads each register's and macro clock pin's late arrival with the mode's
+derates, takes the insertion delay as the latest of them and the skew as the
+spread between the earliest and the latest.
 
 .. list-table::
    :header-rows: 1
@@ -421,26 +419,26 @@ pins.
      - Skew (ps)
      - Run
    * - SS
-     - 562.6
-     - 481.6
-     - 81.0
-     - top-route-10
+     - 552.8
+     - 476.2
+     - 76.6
+     - top-signoff-12
    * - TT
-     - 411.8
-     - 354.2
-     - 57.7
-     - top-route-10
+     - 421.1
+     - 355.4
+     - 65.8
+     - top-signoff-12
    * - FF
-     - 326.6
-     - 277.1
-     - 49.4
-     - top-route-10
+     - 347.8
+     - 287.3
+     - 60.6
+     - top-signoff-12
 
-At SS the latest arrival, at bank 1's beat data register, is 32.4 ps inside
+At SS the latest arrival, at bank 0's in-flight table, is 42.2 ps inside
 the limit (derived). The check covers ``clk`` only, and the insertion delay of
 ``pclk`` is not measured by a project check. Sign-off's clock checks passed on
-these layouts in top-signoff-07: clock slew at most 56.1 ps at TT
-against 60 ps, and port-register skew at most 33.5 ps at FF against 55.6 ps.
+these layouts in top-signoff-12: clock slew at most 42.2 ps at TT against 60 ps, and
+port-register skew at most 7.5 ps at FF against 55.6 ps.
 
 The port budgets assume that the registers beyond each port see the same clock
 arrival as the port registers here. The chip's spine must therefore deliver
@@ -448,9 +446,9 @@ arrival as the port registers here. The chip's spine must therefore deliver
 and likewise to the L1's link logic. Any difference between the two arrivals
 is taken from the port budgets of one side or the other. The 100 ps skew limit
 holds across the boundary as well. Inside the block the registers spread
-over 82.8 ps at SS. If the far side's registers fall in the same window of
-458.8 to 541.7 ps, the spine may deliver the two clock entries at most 17.2 ps
-apart at that corner (derived, the 100 ps limit less the block's own 82.8 ps).
+over 76.6 ps at SS. If the far side's registers fall in the same window of
+476.2 to 552.8 ps, the spine may deliver the two clock entries at most 23.4 ps
+apart at that corner (derived, the 100 ps limit less the block's own 76.6 ps).
 
 
 Port timing
@@ -544,20 +542,20 @@ held constant in each timed mode, so no path from them is timed at speed.
      - Value
      - Run
    * - top, worst setup
-     - +2.7 ps (func, SS, ``fill2_beat`` into bank 2)
-     - top-signoff-07, sign-off's slack check
+     - +31.8 ps (func, SS, ``fill1_beat`` into bank 1)
+     - top-signoff-12, sign-off's slack check
    * - top, worst hold
      - +10.3 ps (FF)
-     - top-signoff-07, as above
+     - top-signoff-12, as above
    * - flat across the hierarchy, setup / hold
-     - +23.1 ps at SS (func) / +7.9 ps at FF
-     - top-route-10, ``make check-flat-timing``
+     - +40.1 ps at SS (func) / +9.5 ps at FF
+     - top-signoff-12, ``make check-flat-timing``
    * - bank, worst setup / hold
-     - +37.7 ps at SS / +6.5 ps at FF
-     - bank-signoff-11
+     - +20.6 ps at SS / +8.9 ps at FF
+     - bank-signoff-16
    * - SLVT cells, whole design (bank / top)
-     - 13.4% (12.7% / 16.6%), limit 35%
-     - top-route-10, ``make check-slvt``
+     - 15.0% (14.6% / 16.8%), limit 35%
+     - top-signoff-12, ``make check-slvt``
 
 The paths through the memory macros are estimates (see Open items and
 estimates).
@@ -603,8 +601,9 @@ reset in *Cirebon-NFC ports and registers*. Three points concern the chip.
 * An APB access to a core-domain register while the core is in reset completes
   at once with ``pslverr``. The ID register stays readable.
 
-A four-state simulation of the final netlists of top-route-10 shows no
-control output unknown in any cycle after reset (``make netsim-reset``).
+A four-state simulation of the final netlists of top-signoff-12 shows no
+control output unknown in any of the 652 cycles after reset (``make
+netsim-reset``).
 
 
 Power sequencing
@@ -808,7 +807,7 @@ The design has full scan with synchronous resets. Only the six flops of the
 reset synchronizers are left out of the chains. Chains 0 to 3 shift on
 ``clk``, each through a segment of top flops and then through the same chain
 of banks 0 to 3. Chain 4 shifts on ``pclk`` through the APB side. The lengths
-were counted from the final layouts of top-route-09.
+were counted from the final layouts of top-signoff-12.
 
 .. list-table::
    :header-rows: 1
@@ -820,26 +819,26 @@ were counted from the final layouts of top-route-09.
      - Length
    * - 0, 1, 2
      - ``clk``
-     - 1,209 each
+     - 1,218 each
      - 4 x 1,217
-     - 6,077
+     - 6,086
    * - 3
      - ``clk``
-     - 1,229, with the east strip's flops
+     - 1,238, with the east strip's flops
      - 4 x 1,217
-     - 6,097
+     - 6,106
    * - 4
      - ``pclk``
-     - 76
+     - 79
      -
-     - 76
+     - 79
 
 Shift uses ``test_mode`` and ``scan_en`` at 1 and both clocks at 10 ns, which
-is the timed shift mode. A load of the longest chain takes 6,097 cycles, about
+is the timed shift mode. A load of the longest chain takes 6,106 cycles, about
 61 us (derived). Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not
 a timed mode and has not been simulated. The scan shift simulation passes
 through all nine chains, four in the bank and five at the top (``make
-netsim-scan`` on the final netlists of top-route-10).
+netsim-scan`` on the final netlists of top-signoff-12).
 
 Memory BIST
 -----------
@@ -854,7 +853,7 @@ given under APB registers in *Cirebon-NFC ports and registers*, and the
 sequence under BIST sequence in the design specification.
 
 BIST passed on all 50 macros in netlist simulation started over APB (``make
-netsim-bist`` on the final netlists of top-route-10). No fault is planted in
+netsim-bist`` on the final netlists of top-signoff-12). No fault is planted in
 that simulation. The testbench's BIST test on the RTL plants a stuck bit in
 three macros and reads the expected fail bits over APB (bench-02).
 
@@ -862,11 +861,9 @@ three macros and reads the expected fail bits over APB (bench-02).
 Open items and estimates
 ========================
 
-The top's whole sign-off on these layouts (top-signoff-07) gave SIGNOFF FAIL:
-27 checks passed, its clock, constraint, slack, slew and DRC checks among
-them, its drop check failed on VDD, and its die-area goal stayed open. The
-bank gave SIGNOFF PASS (bank-signoff-11). The block is therefore not signed
-off.
+The top's whole sign-off on these layouts (top-signoff-12) gave SIGNOFF OPEN:
+all 28 checks passed, and its die-area goal stayed open. The bank gave
+SIGNOFF PASS (bank-signoff-16). The block is therefore not signed off.
 The misses that integration inherits are these.
 
 .. list-table::
@@ -885,9 +882,9 @@ The misses that integration inherits are these.
      - at most 78,000 um²
      - top-route-09
    * - cells, bank
-     - 30,965 at synthesis
+     - 31,741 at synthesis
      - about 22,000
-     - bank-signoff-09
+     - bank-signoff-16
    * - cells, top
      - 27,661 at synthesis
      - about 17,000
@@ -934,7 +931,7 @@ These figures are estimates:
      - The fakeram views are typical only. The constraints take them with 10%
        derates in place of 5%, and the data macro's clock-to-output time is
        218 ps in its one-corner Liberty.
-   * - power (74.9 mW a bank, bank-signoff-11), the supply currents and the
+   * - power (75.3 mW a bank, bank-signoff-16), the supply currents and the
        IR drops
      - They rest on the configured macro power (3.0 mW a 64x256, 1.5 mW a
        64x64 and 0.8 mW a 32x46 macro).
@@ -988,6 +985,6 @@ single set of extraction rules. A mode wrapper must be read after the netlist
 and its parasitics, and needs the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``).
 
-The figures in these notes belong to the layouts of commit fb1eef7
-(bank-signoff-11, top-route-10), and must be taken again when the views are
-built from a later run.
+The figures in these notes belong to the layouts of commit 5588d75
+(bank-signoff-16, top-signoff-12) unless a row names an earlier run, and must
+be taken again when the views are built from a later run.

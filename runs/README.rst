@@ -1003,3 +1003,69 @@ is a sign-off run.
      -
      -
      - `top-signoff-11 <top-signoff-11.rst>`_
+   * - top-clock-01
+     - top
+     - ddff89f, tree buffers BUFx8 to BUFx16f (trials A, B), bank SLVT tree (C)
+     - trials to GDS with the flat clock check: B 547.4 ps and 92.2 ps of skew taken, A missed skew by 1.6 ps
+     - +26.2
+     - 
+     - +6.8
+     -
+     -
+     - 
+     - `top-clock-01 <top-clock-01.rst>`_
+   * - bank-signoff-16
+     - bank
+     - 5588d75, layout of bank-signoff-15
+     - whole sign-off: SIGNOFF PASS
+     - +20.6
+     - 0
+     - +8.9
+     -
+     - 0
+     - 5,155
+     - `top-signoff-12 <top-signoff-12.rst>`_
+   * - top-signoff-12
+     - top
+     - 5588d75, APB crossing repaired, ERRCOUNT in the RTL, tree of top-clock-01
+     - whole sign-off: SIGNOFF OPEN on the die-area goal alone
+     - +31.8
+     - 0
+     - +10.3
+     -
+     - 0
+     - 5,004
+     - `top-signoff-12 <top-signoff-12.rst>`_
+   * - top-ir-probe-06
+     - top
+     - 5588d75, same layout
+     - the probe: 1.186% on VDD_RT, 1.296% on VSS, 0.873% on VDD
+     - 
+     - 
+     - 
+     -
+     - 
+     - 
+     - `top-signoff-12 <top-signoff-12.rst>`_
+   * - bench-03
+     - top
+     - 5d6f03a with IN_FLIGHT 64
+     - bench on RTL: 16 of 16
+     - 
+     - 
+     - 
+     -
+     - 
+     - 
+     - `top-signoff-12 <top-signoff-12.rst>`_
+   * - handoff-06
+     - both
+     - 5588d75, layouts of bank-signoff-16 and top-signoff-12
+     - ``make handoff handoff-check``: HANDOFF LOAD TEST PASS
+     - 
+     - 
+     - 
+     -
+     - 
+     - 
+     - `top-signoff-12 <top-signoff-12.rst>`_

@@ -31,16 +31,16 @@ nfc_top,bench_power_to_ns,3866.4
 nfc_top,bench_random_beats_per_port_cycle,0.367
 nfc_top,bench_random_requests_per_cycle,0.738
 nfc_top,bench_requests_per_cycle,4
-nfc_top,cell_area_um2,5029.66
+nfc_top,cell_area_um2,5004.48
 nfc_top,core_area_um2,85340.5
 nfc_top,die_area_um2,86625.1
-nfc_top,excepted_endpoints,666
+nfc_top,excepted_endpoints,864
 nfc_top,exceptions,13
-nfc_top,hold_slack_ns,0.01024
+nfc_top,hold_slack_ns,0.0103
 nfc_top,max_delays_ns,1.111
 nfc_top,period_ns,1.111
-nfc_top,power_mw,327.059
-nfc_top,setup_slack_ns,-0.009714
-nfc_top,synth_cells,27661
-nfc_top,timed_endpoints,38348
-nfc_top,wire_length_um,675161
+nfc_top,power_mw,327.079
+nfc_top,setup_slack_ns,0.031835
+nfc_top,synth_cells,27992
+nfc_top,timed_endpoints,38600
+nfc_top,wire_length_um,690303

@@ -8,28 +8,23 @@ times) sit on the switched supply VDD_RT. The top (`nfc_top`) holds the request 
 return allocator, the multicast crossbar with its 64-line buffer, the clamps, the power sequencer
 and the APB registers, and stays on VDD. It is built in ASAP7 at 900 MHz, on a die of 348.0 x 248.9 um.
 
-**Release 1.1** adds the read-only register ERRCOUNT at offset 0x018, the stray fills of each bank,
-as an ECO on the routed top of release 1.0: patches in `eco/` on a copy of the sources, and a
-script on the top's database (see *Cirebon-NFC release 1.1 ECO*). `make signoff`
-builds it and `make handoff` writes its views. **Release 1.0** is commit 15e1246: check out that
-commit and run `make signoff` and `make handoff` to build it again (record `runs/release-1.0.rst`).
+The APB register ERRCOUNT (offset 0x018) counts the stray fills of each bank. The APB crossing
+keeps its outcome through short core resets: the APB side reads the core reset only through a
+synchronizer, and the core side serves no request that was raised before the APB side saw a
+reset. **Release 1.0** is commit 15e1246: check out that commit and run `make signoff` and
+`make handoff` to build it again (record `runs/release-1.0.rst`). The ECO that first added
+ERRCOUNT to a routed top (`eco/`, *Cirebon-NFC ERRCOUNT ECO*) is not part of the build, and it
+runs at commit ddff89f.
 
-![The whole die from its GDS: the top's column at the west, the four bank stripes with their data macros, and the grid over them (layouts of commit 8971ed1, top-signoff-11)](doc/die_layout.png)
+![The whole die from its GDS: the top's column at the west, the four bank stripes with their data macros, and the grid over them (layouts of commit 5588d75, top-signoff-12)](doc/die_layout.png)
 
-**The design is not signed off.** On the layouts of commit 8971ed1 (record
-`runs/top-signoff-11.rst`):
+**The design is not signed off.** On the layouts of commit 5588d75 (record
+`runs/top-signoff-12.rst`):
 
-- The bank is signed off: SIGNOFF PASS in func, iso and shift at SS, TT and FF (bank-signoff-15).
-- The top gives SIGNOFF FAIL (top-signoff-11): setup misses by 9.7 ps at SS on the fill inputs of
-  bank 2, and the die-area goal stays open. Every other check passed, the static drop included.
-- The project's own checks pass, except the flat clock insertion delay (602.9 ps at SS against
-  595) and the top's starting utilization (25.5% against 50%).
-- The release 1.1 ECO completed on the top of commit 8210311 (record `runs/eco-01.rst`), where
-  sign-off's frozen, equivalence, placement, routing, electrical and clock checks passed and the
-  size stayed within its goals (425 cells added, 798 nets routed again). On the top of 8971ed1 it
-  stops at its own clock check, so no ECO'd top has been built from this commit, and no run of
-  `make signoff` from a clean checkout has been recorded for release 1.1.
-
+- The bank is signed off: SIGNOFF PASS in func, iso and shift at SS, TT and FF (bank-signoff-16).
+- The top gives SIGNOFF OPEN (top-signoff-12): every check passes, and only the die-area goal
+  stays open.
+- The project's own checks pass, except the top's starting utilization (25.5% against 50%).
 Every miss stands in `signoff/pending` with its figure and cause. The die area and the top's
 utilization were missed by three floorplan attempts each: both are set by the width of the top's
 column, which about 3,250 nets cross at its middle. The cell counts are over their estimates at
@@ -47,52 +42,53 @@ Each figure names the run that measured it and the commit it was built from. Rec
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Requests accepted per cycle, sustained | at least 4.0 | 4.000 | bench `test=workload` in bank-signoff-15 and top-signoff-11, 8971ed1 |
+| Requests accepted per cycle, sustained | at least 4.0 | 4.000 | bench `test=workload` in bank-signoff-16 and top-signoff-12, 5588d75 |
 | Beats per return port per cycle, sustained | at least 1.0 | 1.000 | as above |
 | Hit latency, uncontended | at most 9 cycles | 9 | as above |
 | Peak window: fill beats per bank and cycle | one a cycle (fills each cycle) | 0.500 lines (one beat) a cycle, with one data read a cycle, for an L1 that takes each bank's port to be the one seen four line slots before and, where it can, sends a line of a way that the bank cannot read while the line is written (*Cirebon-NFC design specification*, Sustained throughput) | as above |
-| ERRCOUNT (release 1.1) | stray fills per bank, saturating, cleared with ERROR | patched bench 16 of 16 on RTL, equivalence of the ECO'd netlist passed | eco-01, 8210311 with the patches |
-| Bank cells (estimate) | about 22,000 | 31,741 at `IN_FLIGHT` 32 (over) | bank-signoff-15, 8971ed1 |
-| Top cells (estimate) | about 17,000 | 27,711 at the start of placement (over) | top-signoff-11, `make check-utilization`, 8971ed1 |
-| Bank starting utilization | 53% | 53.2% | `make check-utilization`, 8971ed1 |
-| Top starting utilization | 50% | 25.5% (missed after three attempts, wire-limited column) | `make check-utilization`, 8971ed1 |
-| Die aspect ratio | near 1.4:1 | 1.398:1 (347.976 x 248.940 um) | top-signoff-11, 8971ed1 |
-| Die area (goal) | bank at most 16,500 um², top at most 78,000 um² | bank 16,408 um², top 86,625 um² (missed after three attempts) | bank-signoff-15, top-signoff-11, 8971ed1 |
+| Bench at `IN_FLIGHT` 64 | every run passes | 16 of 16 on RTL | bench-03, 5d6f03a |
+| APB access cut by a core reset | ends with `pslverr` and takes no effect, or completes with the data of before the reset | 252 cut SCRATCH writes, 84 STATUS reads, 42 CTRL writes, 255 double-reset trials and 20 trains pass; the RTL before the repair gave 87 late writes in 252 trials | bench `test=core_reset` in top-signoff-12, 5588d75 |
+| Bank cells (estimate) | about 22,000 | 31,741 at `IN_FLIGHT` 32 (over) | bank-signoff-16, 5588d75 |
+| Top cells (estimate) | about 17,000 | 28,000 at the start of placement (over) | top-signoff-12, `make check-utilization`, 5588d75 |
+| Bank starting utilization | 53% | 53.2% | `make check-utilization`, 5588d75 |
+| Top starting utilization | 50% | 25.5% (missed after three attempts, wire-limited column) | `make check-utilization`, 5588d75 |
+| Die aspect ratio | near 1.4:1 | 1.398:1 (347.976 x 248.940 um) | top-signoff-12, 5588d75 |
+| Die area (goal) | bank at most 16,500 um², top at most 78,000 um² | bank 16,408 um², top 86,625 um² (missed after three attempts) | bank-signoff-16, top-signoff-12, 5588d75 |
 | Channels | at most 12 um | 12.00 um in the bank, 0.96 um between banks | `make ci-floorplan`, 8210311; top-route-10 |
-| Setup and hold, every mode and corner, bank | no negative slack | setup +20.6 ps (func SS), hold +8.9 ps (FF) | bank-signoff-15, 8971ed1 |
-| Setup and hold, every mode and corner, top | no negative slack | **setup -9.7 ps (func SS, fill inputs of bank 2)** | top-signoff-11, 8971ed1 |
-| Flat setup and hold across the hierarchy | no negative slack | setup +3.3 ps at SS, hold +8.9 ps at FF | `make check-flat-timing`, 8971ed1 |
-| Flat clock insertion delay | at most 595 ps | **602.9** / 439.1 / 357.6 ps at SS / TT / FF | `make check-clock-tree`, 8971ed1 |
-| Flat clock skew | at most 100 ps | 92.6 / 66.4 / 62.1 ps at SS / TT / FF | `make check-clock-tree`, 8971ed1 |
-| SLVT share | at most 35% of cells | 15.2% (bank 14.6%, top 17.8%) | `make check-slvt`, 8971ed1 |
-| Static IR drop, bank | 0.7% at workload power | 0.47% on VDD_RT and on VSS | bank-signoff-15, 8971ed1 |
-| Static IR drop, top | 1.7% at workload power | 0.90% on VDD; 1.19% on VDD_RT and 1.34% on VSS with the banks' current spread over their pins, where sign-off, which takes each bank as an ideal conductor, gives 0.19% and 0.84% (estimates, see above) | top-signoff-11, top-ir-probe-05, 8971ed1 |
-| Static IR drop, both levels | 3% at 1.25 times the peak power | 2.08% on VDD_RT, 2.27% on VSS, 1.12% on VDD (sums of the two levels times 1.25, with the probe's top figures) | bank-signoff-15, top-signoff-11, top-ir-probe-05, 8971ed1 |
-| Scan shift through every chain | passes | passes (4 bank chains, 5 top chains) | `make netsim-scan`, 8971ed1 |
-| Four-state run with the banks off, then the workload | no unknown at any top output, flop or APB read | passes | `make netsim-off`, 8971ed1 |
-| Memory BIST on all 50 macros, netlist | passes | passes | `make netsim-bist`, 8971ed1 |
-| Clock-pin slew at typical, top | at most 60 ps | 47.7 ps | top-signoff-11, 8971ed1 |
-| DRC and LVS | no violation | pass at both levels | bank-signoff-15, top-signoff-11, 8971ed1 |
-| Line and branch coverage | at least 90% | top 99.7% / 99.8% (one branch of the request steering unreached), bank passes | bank-signoff-15, top-signoff-11, 8971ed1 |
-| Sign-off in func, iso and shift | SIGNOFF PASS at every level | bank SIGNOFF PASS; top SIGNOFF FAIL on setup, with the die-area goal open | bank-signoff-15, top-signoff-11, 8971ed1 |
+| Setup and hold, every mode and corner, bank | no negative slack | setup +20.6 ps (func SS), hold +8.9 ps (FF) | bank-signoff-16, 5588d75 |
+| Setup and hold, every mode and corner, top | no negative slack | setup +31.8 ps (func SS, `fill1_beat` into bank 1), hold +10.3 ps (FF) | top-signoff-12, 5588d75 |
+| Flat setup and hold across the hierarchy | no negative slack | setup +40.1 ps at SS, hold +9.5 ps at FF | `make check-flat-timing`, 5588d75 |
+| Flat clock insertion delay, with the derates | at most 595 ps | 552.8 / 421.1 / 347.8 ps at SS / TT / FF | `make check-clock-tree`, 5588d75 |
+| Flat clock skew, with the derates | at most 100 ps | 76.6 / 65.8 / 60.6 ps at SS / TT / FF | `make check-clock-tree`, 5588d75 |
+| SLVT share | at most 35% of cells | 15.0% (bank 14.6%, top 16.8%) | `make check-slvt`, 5588d75 |
+| Static IR drop, bank | 0.7% at workload power | 0.47% on VDD_RT and on VSS | bank-signoff-16, 5588d75 |
+| Static IR drop, top | 1.7% at workload power | 0.82% on VDD; 1.19% on VDD_RT and 1.30% on VSS with the banks' current spread over their pins, where sign-off, which takes each bank as an ideal conductor, gives 0.19% and 0.91% (estimates, see above) | top-signoff-12, top-ir-probe-06, 5588d75 |
+| Static IR drop, both levels | 3% at 1.25 times the peak power | 2.08% on VDD_RT, 2.21% on VSS, 1.09% on VDD (sums of the two levels times 1.25, with the probe's top figures) | bank-signoff-16, top-ir-probe-06, 5588d75 |
+| Scan shift through every chain | passes | passes (4 bank chains, 5 top chains) | `make netsim-scan`, 5588d75 |
+| Four-state run with the banks off, then the workload | no unknown at any top output, flop or APB read | passes | `make netsim-off`, 5588d75 |
+| Memory BIST on all 50 macros, netlist | passes | passes | `make netsim-bist`, 5588d75 |
+| Clock-pin slew at typical, top | at most 60 ps | 42.2 ps | top-signoff-12, 5588d75 |
+| DRC and LVS | no violation | pass at both levels | bank-signoff-16, top-signoff-12, 5588d75 |
+| Line and branch coverage | at least 90% | top 99.7% / 99.7% (four lines and one branch of the request steering, and the APB side's wait for an acknowledge still high, unreached), bank 100% | bank-signoff-16, top-signoff-12, 5588d75 |
+| Sign-off in func, iso and shift | SIGNOFF PASS at every level | bank SIGNOFF PASS; top SIGNOFF OPEN on the die-area goal alone | bank-signoff-16, top-signoff-12, 5588d75 |
 
 ## Building and checking
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), the sign-off
-command `signoff`, Verilator, Python 3, and the synthesis, layout, simulation and equivalence tools
+command `signoff`, Verilator, Python 3, Yosys with its SystemVerilog frontend (for `make check-reset-views`), and the synthesis, layout, simulation and equivalence tools
 named in [tools/README.rst](tools/README.rst). `rumur` is needed for `make model` only, and
 ImageMagick's `convert` for `make pictures` only.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model self-test, sign-off of design, bench and mutants at both levels, the bank through global placement with its log checks and equivalence, the floorplan and scan target check, and the early sign-off of both levels |
-| `make signoff` | release 1.1: both levels from the checkout to GDS, the ECO on the top, the sign-off command on the bank and then on the ECO'd top, and the project's own checks on the ECO'd top; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make signoff-top`, `own-checks` | the sign-off command and the project's checks on the top before the ECO |
-| `make eco-top` | the ECO alone: the patched sources and their synthesis, and the edit of the routed top, in `build/flow/eco/`; `make eco-frozen-list` writes the list of removed cells for the frozen check, and `eco-frozen-check` compares it with the committed one |
+| `make ci` | the test command: reference model self-test, sign-off of design, bench and mutants at both levels, the bank through global placement with its log checks and equivalence, the floorplan and scan target check, the early sign-off of both levels, and the reset-view check with its bad input |
+| `make signoff` | both levels from the checkout to GDS, the sign-off command on the bank and then on the top, and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff-bank`, `signoff-top`, `own-checks` | each of those steps alone |
 | `make final-bank`, `final-top` | one level to GDS, in `build/flow/LEVEL/` (`final.def`, `final.gds`, `final.v`, `final.spef`, `final.sdc`) |
 | `make abstract-bank` | the bank's LEF and its Liberty views at SS, TT and FF, each written in a session of its own, in `build/flow/bank/views/` |
 | `make netsim` | scan shift, reset, banks-off and memory BIST simulations of the final netlists, and `make netsim-bad-inputs` shows each failing on a planted fault |
 | `make check-flat-timing`, `check-clock-tree`, `check-utilization`, `check-slvt` | the project's own physical checks, and `make check-physical-bad-inputs` shows each failing on a bad input |
+| `make check-reset-views` | on the elaborated RTL, the output of a reset synchronizer that watches another domain's reset reaches no flop except through a synchronizer; `make check-reset-views-bad-input` shows it failing |
 | `make probe-ir-pieces` | the top's static drop with each bank's current drawn in equal parts at every piece of its supply pins, which stands in for the sign-off figure of the top's grid (see Static IR drop in the specification) |
 | `make signoff-sources` | writes the bump map (`doc/bump_map.csv`) and its feed points (`signoff/nfc_top.sources.toml`) again from the die |
 | `make model` | both Murphi models and every fix switched off (outside CI, about 8 minutes) |
@@ -100,11 +96,13 @@ ImageMagick's `convert` for `make pictures` only.
 
 ## Hand-off
 
-`make handoff` writes every view of both levels from the final layouts, the ECO'd top for release 1.1, into `build/handoff/`, with
+`make handoff` writes every view of both levels from the final layouts into `build/handoff/`, with
 a `manifest.csv` that gives each file's level, corner or mode, size and the commit it was built
 from. `make handoff-check` reads every view back once, each in a fresh session of the router or, for
 the GDS, in KLayout, and fails on a mismatch. `make handoff-bad-input` shows it failing on an
-abstract that lacks a pin. Both passed on the views of commit 15e1246 in release 1.0 (`runs/release-1.0.rst`), and again on the layouts of commit 8971ed1 with the top before the ECO, `make handoff handoff-check HANDOFF_TOP_DIR=$PWD/build/flow/top HANDOFF_TOP_DB=$PWD/build/flow/top/orfs/results/asap7/nfc_top/base/6_final.odb` (run handoff-05, record `runs/top-signoff-11.rst`). The views of an ECO'd top have not been written yet.
+abstract that lacks a pin. Both passed on the views of commit 15e1246 in release 1.0
+(`runs/release-1.0.rst`), and `make handoff handoff-check` passed again on the layouts of commit
+5588d75 (run handoff-06, record `runs/top-signoff-12.rst`).
 
 | View | File under `build/handoff/` | How it is made |
 |---|---|---|
@@ -129,7 +127,7 @@ clocks and port budgets that chip integration needs.
 - `doc/spec.rst`: the design specification, with floorplan, clocking and budgets
 - `doc/interface.rst`: ports and registers, and the outcome wherever requests meet
 - `doc/integration.rst`: the integration notes for chip integration
-- `doc/design_review.rst`: faults found in the plan and in the release 1.1 ECO, their fixes and the tests that cover them
-- `doc/eco.rst`: the release 1.1 ECO
+- `doc/design_review.rst`: faults found in the plan, the ERRCOUNT ECO and the APB crossing, their fixes and the tests that cover them
+- `doc/eco.rst`: the ERRCOUNT ECO, which runs at commit ddff89f
 - `doc/model_check.rst`: the protocol model check
 - `runs/README.rst`: the table of runs and their records
