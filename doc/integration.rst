@@ -330,23 +330,23 @@ which the last column gives.
      - At 1.25 times (mA)
      - Run
    * - VDD
-     - 25.6
-     - 40.6
-     - 13.5
-     - 50.8
-     - top-signoff-07
+     - 25.7
+     - 40.9
+     - 10.2
+     - 51.1
+     - top-signoff-12 (derived)
    * - VDD_RT
-     - 299.6
-     - 475.5 (118.9 a bank)
-     - 31.7
-     - 594.4
-     - bank-signoff-11 (derived)
+     - 301.3
+     - 478.3 (119.6 a bank)
+     - 31.9
+     - 597.9
+     - bank-signoff-16 (derived)
    * - VSS
-     - 325.2
-     - 516.2
-     - 30.4
-     - 645.2
-     - top-signoff-07
+     - 327.1
+     - 519.2
+     - 32.4
+     - 649.0
+     - top-signoff-12
 
 These figures are estimates, because they rest on the configured macro power
 (see Open items and estimates). The per-bump means assume an even share,
@@ -369,28 +369,31 @@ the top.
      - 0.7%
      - bank-signoff-16
    * - top, VDD
-     - 0.90% (5.64 mV, at the column's west edge)
+     - 0.87% (5.50 mV, at the column's west edge) in the probe; 0.82%
+       (5.14 mV) in sign-off's analysis
      - 1.7%
-     - top-signoff-11
+     - top-ir-probe-06, top-signoff-12
    * - top, VDD_RT
      - 1.19% (7.47 mV) with each bank's current spread over its pins; 0.19%
        (1.21 mV) in sign-off's analysis
      - 1.7%
-     - top-ir-probe-05, top-signoff-11
+     - top-ir-probe-06, top-signoff-12
    * - top, VSS
-     - 1.34% (8.45 mV, in the east strip) with each bank's current spread over
-       its pins; 0.84% (5.30 mV) in sign-off's analysis
+     - 1.30% (8.16 mV, in the column) with each bank's current spread over
+       its pins; 0.91% (5.73 mV) in sign-off's analysis
      - 1.7%
-     - top-ir-probe-05, top-signoff-11
+     - top-ir-probe-06, top-signoff-12
 
 Sign-off's drop analysis draws each bank's current at one node that it joins
 through 0.001 ohm to every piece of the bank's supply pins, so its figures on
 VDD_RT and VSS are those of a bank that conducts ideally between its pins. The
 probe draws the current in equal parts at every piece, and its figures are the
 ones to take for the top's grid. With the bank's own drop they add up to
-1.66% on VDD_RT and 1.81% on VSS, against the 2.4% that the two shares allow at
-the workload's power. VDD, which only the top carries, drops 0.90%, 1.12% at
-1.25 times.
+1.66% on VDD_RT and 1.77% on VSS, against the 2.4% that the two shares allow at
+the workload's power. VDD, which only the top carries, drops at most 0.87%,
+1.09% at 1.25 times (derived). The probe ran on the top as built just before
+top-signoff-12, with the same grid, and has not been run again on the
+handed-off top.
 
 
 Clock
@@ -437,8 +440,8 @@ spread between the earliest and the latest.
 At SS the latest arrival, at bank 0's in-flight table, is 42.2 ps inside
 the limit (derived). The check covers ``clk`` only, and the insertion delay of
 ``pclk`` is not measured by a project check. Sign-off's clock checks passed on
-these layouts in top-signoff-12: clock slew at most 42.2 ps at TT against 60 ps, and
-port-register skew at most 7.5 ps at FF against 55.6 ps.
+these layouts in top-signoff-12: clock slew at most 42.2 ps at TT against
+60 ps, and port-register skew at most 7.5 ps at FF against 55.6 ps.
 
 The port budgets assume that the registers beyond each port see the same clock
 arrival as the port registers here. The chip's spine must therefore deliver
@@ -518,7 +521,8 @@ load at the chip must be timed again with the hand-off views.
    * - ``rst_n``
      - in
      - asserted asynchronously, released through a reset synchronizer in each
-       clock domain
+       clock domain, and read on the ``pclk`` side through a synchronizer
+       behind that domain's reset synchronizer
    * - ``presetn``
      - in
      - asserted asynchronously, released through a reset synchronizer of the
@@ -548,7 +552,7 @@ held constant in each timed mode, so no path from them is timed at speed.
      - +10.3 ps (FF)
      - top-signoff-12, as above
    * - flat across the hierarchy, setup / hold
-     - +40.1 ps at SS (func) / +9.5 ps at FF
+     - +40.1 ps at SS in func (+41.3 in iso, +576.3 in shift) / +9.5 ps at FF
      - top-signoff-12, ``make check-flat-timing``
    * - bank, worst setup / hold
      - +20.6 ps at SS / +8.9 ps at FF
@@ -703,7 +707,7 @@ unchanged in UP_RESET) and the state code in STATUS.
 The four-state netlist simulation that forces each bank output unknown while
 the banks are off, and then runs the workload and the sleep sequence, found no
 unknown at a top output, a flop or an APB read (``make netsim-off`` on the
-final netlists of top-route-10).
+final netlists of top-signoff-12).
 
 
 Power intent
@@ -829,9 +833,9 @@ were counted from the final layouts of top-signoff-12.
      - 6,106
    * - 4
      - ``pclk``
-     - 79
+     - 82
      -
-     - 79
+     - 82
 
 Shift uses ``test_mode`` and ``scan_en`` at 1 and both clocks at 10 ns, which
 is the timed shift mode. A load of the longest chain takes 6,106 cycles, about
@@ -855,16 +859,16 @@ sequence under BIST sequence in the design specification.
 BIST passed on all 50 macros in netlist simulation started over APB (``make
 netsim-bist`` on the final netlists of top-signoff-12). No fault is planted in
 that simulation. The testbench's BIST test on the RTL plants a stuck bit in
-three macros and reads the expected fail bits over APB (bench-02).
+three macros and reads the expected fail bits over APB (top-signoff-12).
 
 
 Open items and estimates
 ========================
 
 The top's whole sign-off on these layouts (top-signoff-12) gave SIGNOFF OPEN:
-all 28 checks passed, and its die-area goal stayed open. The bank gave
-SIGNOFF PASS (bank-signoff-16). The block is therefore not signed off.
-The misses that integration inherits are these.
+28 checks passed, five had nothing to judge, and its die-area goal stayed
+open. The bank gave SIGNOFF PASS (bank-signoff-16). The block is therefore not
+signed off. The misses that integration inherits are these.
 
 .. list-table::
    :header-rows: 1
@@ -874,28 +878,29 @@ The misses that integration inherits are these.
      - Target
      - Run
    * - top utilization at the start of placement
-     - 26.5%
+     - 25.5%
      - 50%
-     - top-route-09
+     - top-signoff-12, ``make check-utilization``
    * - die area
-     - 85,461 um² (345.924 x 247.05 um)
+     - 86,625 um² (347.976 x 248.94 um)
      - at most 78,000 um²
-     - top-route-09
+     - top-signoff-12
    * - cells, bank
      - 31,741 at synthesis
      - about 22,000
      - bank-signoff-16
    * - cells, top
-     - 27,661 at synthesis
+     - 27,992 at synthesis
      - about 17,000
-     - top-route-09
+     - top-signoff-12
 
 Both the utilization and the area miss because of the column's width. The
 column is 70.2 um wide because about 3,250 nets cross its middle
 (top-place-01), while its cells and line-buffer macros would reach 50% in a
-column of 39.6 um (derived, see Die in the design specification). Three attempts missed the target, two with the line-buffer
-macros at the middle and at the ends of the column (top-column-01) and one
-with the return sources selected by half before the middle (top-column-02).
+column of 39.6 um (derived, see Die in the design specification). Three
+attempts missed the target, two with the line-buffer macros at the middle and
+at the ends of the column (top-column-01) and one with the return sources
+selected by half before the middle (top-column-02).
 Whatever the placement, the middle must carry about 2,200 nets, which needs a
 column of about 54 um, where the utilization would be 35.3% (derived, see Top
 column in the design specification). The cell counts are explained under Cell
@@ -904,15 +909,11 @@ to move them.
 
 Sign-off's static drop analysis reads each bank as one node joined to all of
 its supply pin pieces, an ideal conductor, so its top figures on VDD_RT and
-VSS (0.19% and 0.84%, top-signoff-11) understate the grid's drop. This stands
-in the pending list as a ``tool:`` row. The probe of top-ir-probe-05, which
-draws each bank's current at every piece of its pins, gives 1.19% and 1.34%
-against the top's share of 1.7%; the section Bumps and supply current above
+VSS (0.19% and 0.91%, top-signoff-12) understate the grid's drop. This stands
+in the pending list as a ``tool:`` row. The probe of top-ir-probe-06, which
+draws each bank's current at every piece of its pins, gives 1.19% and 1.30%
+against the top's share of 1.7%. The section Bumps and supply current above
 gives both.
-
-The top misses setup by 9.7 ps at SS on the fill inputs of bank 2
-(top-signoff-11), and the flat clock insertion delay is 602.9 ps at SS against
-595. Both stand in the pending list. The top is not signed off.
 
 The testbench has known weaknesses: cases that the ports do not show, that
 only random traffic reaches, or whose outcome rests on an order or timing that
@@ -937,8 +938,9 @@ These figures are estimates:
        64x64 and 0.8 mW a 32x46 macro).
    * - the peak window's activity, and with it the power
      - The window takes one fill beat and one data read per bank and cycle
-       (peak-window-01) with hits of one waiter each, so the line buffer is
-       idle in it (see Sustained throughput in the design specification).
+       (peak-window-01, 0.5 fill lines per bank and cycle in top-signoff-12)
+       with hits of one waiter each, so the line buffer is idle in it (see
+       Sustained throughput in the design specification).
 
 
 Hand-off views
@@ -949,7 +951,7 @@ Hand-off views
 level, corner or mode, size and the commit it was built from. ``make
 handoff-check`` reads every view back, each in a fresh session of the router
 or, for the GDS, in KLayout, and fails on a mismatch. The views of the
-layouts described here are built and read back in run handoff-04.
+layouts described here are built and read back in run handoff-06.
 
 .. list-table::
    :header-rows: 1
