@@ -14,7 +14,7 @@ The function, ports and registers are given in *Cirebon-NFC design
 specification* and *Cirebon-NFC ports and registers*, and are not repeated
 here. Each figure below names the run that gave it, as listed in the project's
 run table. The hand-off views are written by ``make handoff`` from the layouts of
-commit 5588d75 (runs bank-signoff-16, top-signoff-12 and top-ir-probe-06, record
+commit 5588d75 (runs bank-signoff-16, top-signoff-12 and top-ir-probe-07, record
 top-signoff-12), and a figure that comes from an earlier layout names its run.
 The bank is signed off (SIGNOFF PASS). The top's sign-off gives SIGNOFF OPEN,
 with every check passed and the die-area goal open. The items that stay open
@@ -369,31 +369,29 @@ the top.
      - 0.7%
      - bank-signoff-16
    * - top, VDD
-     - 0.87% (5.50 mV, at the column's west edge) in the probe; 0.82%
-       (5.14 mV) in sign-off's analysis
+     - 0.82% (5.14 mV, at the column's west edge) in the probe and in
+       sign-off's analysis
      - 1.7%
-     - top-ir-probe-06, top-signoff-12
+     - top-ir-probe-07, top-signoff-12
    * - top, VDD_RT
      - 1.19% (7.47 mV) with each bank's current spread over its pins; 0.19%
        (1.21 mV) in sign-off's analysis
      - 1.7%
-     - top-ir-probe-06, top-signoff-12
+     - top-ir-probe-07, top-signoff-12
    * - top, VSS
-     - 1.30% (8.16 mV, in the column) with each bank's current spread over
+     - 1.29% (8.10 mV, in the east strip) with each bank's current spread over
        its pins; 0.91% (5.73 mV) in sign-off's analysis
      - 1.7%
-     - top-ir-probe-06, top-signoff-12
+     - top-ir-probe-07, top-signoff-12
 
 Sign-off's drop analysis draws each bank's current at one node that it joins
 through 0.001 ohm to every piece of the bank's supply pins, so its figures on
 VDD_RT and VSS are those of a bank that conducts ideally between its pins. The
 probe draws the current in equal parts at every piece, and its figures are the
 ones to take for the top's grid. With the bank's own drop they add up to
-1.66% on VDD_RT and 1.77% on VSS, against the 2.4% that the two shares allow at
-the workload's power. VDD, which only the top carries, drops at most 0.87%,
-1.09% at 1.25 times (derived). The probe ran on the top as built just before
-top-signoff-12, with the same grid, and has not been run again on the
-handed-off top.
+1.66% on VDD_RT and 1.76% on VSS, against the 2.4% that the two shares allow at
+the workload's power. VDD, which only the top carries, drops at most 0.82%,
+1.02% at 1.25 times (derived).
 
 
 Clock
@@ -910,8 +908,8 @@ to move them.
 Sign-off's static drop analysis reads each bank as one node joined to all of
 its supply pin pieces, an ideal conductor, so its top figures on VDD_RT and
 VSS (0.19% and 0.91%, top-signoff-12) understate the grid's drop. This stands
-in the pending list as a ``tool:`` row. The probe of top-ir-probe-06, which
-draws each bank's current at every piece of its pins, gives 1.19% and 1.30%
+in the pending list as a ``tool:`` row. The probe of top-ir-probe-07, which
+draws each bank's current at every piece of its pins, gives 1.19% and 1.29%
 against the top's share of 1.7%. The section Bumps and supply current above
 gives both.
 

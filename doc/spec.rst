@@ -1392,7 +1392,7 @@ bumps on M9 at 50 um pitch: VDD_RT and VSS over the banks, VDD and VSS over
 the top column, and VDD straps reaching the east strip.
 
 Over the banks the top's grid takes M7 to M9. Each bank's outline carries its
-own VDD_RT and VSS straps on M7, 0.544 um wide and 0.072 um apart, in 218
+own VDD_RT and VSS straps on M7, 0.544 um wide and 0.072 um apart, in 220
 pairs at a pitch of 1.232 um. Near the bank's north and south edges the straps
 of one net stop up to 4.6 um short (top-route-09). Elsewhere the straps leave
 no signal track between them, and only 0.072 um at the bank's west edge and
@@ -1404,7 +1404,7 @@ inside a bank's outline are the clock wires of the skew buffers of banks 0 to
 
 The east strip lies outside the banks' outlines and has a grid of its own. A
 VDD and VSS pair on M7, with straps 0.544 um wide and 0.32 um apart, runs the
-length of the strip at x = 342.12 and 342.99 um. The column's M5 pairs
+length of the strip at x = 344.176 and 345.04 um (top-signoff-12). The column's M5 pairs
 continue into the strip, with one pair at x = 343.68 and 343.97 um, and M6
 straps every 5.4 um join the M5 pair to the M7 pair. The strip's rails reach
 the M5 pair through stacked vias. The M7 pair meets the VDD pieces of M8 over the strip,

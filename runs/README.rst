@@ -1038,7 +1038,7 @@ is a sign-off run.
      - `top-signoff-12 <top-signoff-12.rst>`_
    * - top-ir-probe-06
      - top
-     - 5588d75, same layout
+     - fa6705e, the top before 5588d75
      - the probe: 1.186% on VDD_RT, 1.296% on VSS, 0.873% on VDD
      - 
      - 
@@ -1068,4 +1068,15 @@ is a sign-off run.
      -
      - 
      - 
+     - `top-signoff-12 <top-signoff-12.rst>`_
+   * - top-ir-probe-07
+     - top
+     - 5588d75, layout of top-signoff-12
+     - the probe: 1.186% on VDD_RT, 1.286% on VSS, 0.816% on VDD
+     -
+     -
+     -
+     -
+     -
+     -
      - `top-signoff-12 <top-signoff-12.rst>`_

@@ -68,7 +68,7 @@ Sign-off
      - 327.1 mW
    * - probe drop VDD_RT / VSS / VDD
      - 1.186 / 1.342 / 0.896%
-     - 1.186 / 1.296 / 0.873% (top-ir-probe-06)
+     - 1.186 / 1.286 / 0.816% (top-ir-probe-07)
    * - top cells at the start of placement
      - 27,711
      - 28,000

@@ -62,8 +62,8 @@ Each figure names the run that measured it and the commit it was built from. Rec
 | Flat clock skew, with the derates | at most 100 ps | 76.6 / 65.8 / 60.6 ps at SS / TT / FF | `make check-clock-tree`, 5588d75 |
 | SLVT share | at most 35% of cells | 15.0% (bank 14.6%, top 16.8%) | `make check-slvt`, 5588d75 |
 | Static IR drop, bank | 0.7% at workload power | 0.47% on VDD_RT and on VSS | bank-signoff-16, 5588d75 |
-| Static IR drop, top | 1.7% at workload power | 0.82% on VDD; 1.19% on VDD_RT and 1.30% on VSS with the banks' current spread over their pins, where sign-off, which takes each bank as an ideal conductor, gives 0.19% and 0.91% (estimates, see above) | top-signoff-12, top-ir-probe-06, 5588d75 |
-| Static IR drop, both levels | 3% at 1.25 times the peak power | 2.08% on VDD_RT, 2.21% on VSS, 1.09% on VDD (sums of the two levels times 1.25, with the probe's top figures) | bank-signoff-16, top-ir-probe-06, 5588d75 |
+| Static IR drop, top | 1.7% at workload power | 0.82% on VDD; 1.19% on VDD_RT and 1.29% on VSS with the banks' current spread over their pins, where sign-off, which takes each bank as an ideal conductor, gives 0.19% and 0.91% (estimates, see above) | top-signoff-12, top-ir-probe-07, 5588d75 |
+| Static IR drop, both levels | 3% at 1.25 times the peak power | 2.08% on VDD_RT, 2.20% on VSS, 1.02% on VDD (sums of the two levels times 1.25, with the probe's top figures) | bank-signoff-16, top-ir-probe-07, 5588d75 |
 | Scan shift through every chain | passes | passes (4 bank chains, 5 top chains) | `make netsim-scan`, 5588d75 |
 | Four-state run with the banks off, then the workload | no unknown at any top output, flop or APB read | passes | `make netsim-off`, 5588d75 |
 | Memory BIST on all 50 macros, netlist | passes | passes | `make netsim-bist`, 5588d75 |
