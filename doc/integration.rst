@@ -591,7 +591,7 @@ The bank resets are not pins of the block. The power sequencer drives them for
 Each reset can be applied alone. What each one does, and what an access in the
 first cycle after it sees, is given under Core reset alone, APB reset alone
 and Bank reset alone in the design specification and under First cycle after a
-reset in *Cirebon-NFC ports and registers*. Three points concern the chip.
+reset in *Cirebon-NFC ports and registers*. Four points concern the chip.
 
 * The L1's link logic must be reset by the same ``rst_n``, because the block
   gives the L1 its initial fill credits again only after a core reset.
@@ -600,8 +600,12 @@ reset in *Cirebon-NFC ports and registers*. Three points concern the chip.
   first clock edge of the reset, and ``rt_sleep_ack`` takes the level of the
   request. With the request low, requests are accepted again within 64 cycles
   of the release.
-* An APB access to a core-domain register while the core is in reset completes
-  at once with ``pslverr``. The ID register stays readable.
+* An APB access to a core-domain register while the core is in reset ends with
+  ``pslverr``, in its first access cycle once the slave's view shows the reset,
+  two ``pclk`` edges after the reset begins, and after wait states before that.
+  The ID register stays readable.
+* At power-up, ``rst_n`` must stay low until ``presetn`` has been low for two
+  ``pclk`` edges.
 
 A four-state simulation of the final netlists of top-signoff-12 shows no
 control output unknown in any of the 652 cycles after reset (``make

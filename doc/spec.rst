@@ -678,7 +678,7 @@ The synchronizers are two-flop ``nfc_sync`` cells.
    * - core reset state
      - ``clk`` to ``pclk``
      - ``rst_n`` through a reset synchronizer of the ``pclk`` domain and a
-       synchronizer behind it, which no reset clears
+       synchronizer behind it, which the APB reset clears
    * - APB side's view of the core reset
      - ``pclk`` to ``clk``
      - level through a synchronizer
