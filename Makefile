@@ -268,7 +268,7 @@ signoff-top: final-top | signoff-bank
 	$(SIGNOFF) run signoff/nfc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/nfc_top
 
 own-checks: final-top | signoff-top
-	$(MAKE) -k netsim check-flat-timing check-clock-tree check-utilization check-slvt signoff-sources-check
+	$(MAKE) -k netsim check-flat-timing check-clock-tree check-utilization check-slvt signoff-sources-check probe-ir-pieces
 
 # pictures for the documents, from the placed and the final layouts
 .PHONY: pictures

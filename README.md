@@ -82,7 +82,7 @@ ImageMagick's `convert` for `make pictures` only.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: reference model self-test, sign-off of design, bench and mutants at both levels, the bank through global placement with its log checks and equivalence, the floorplan and scan target check, the early sign-off of both levels, and the reset-view check with its bad input |
-| `make signoff` | both levels from the checkout to GDS, the sign-off command on the bank and then on the top, and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels from the checkout to GDS, the sign-off command on the bank and then on the top, and the project's own checks with the drop probe; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-bank`, `signoff-top`, `own-checks` | each of those steps alone |
 | `make final-bank`, `final-top` | one level to GDS, in `build/flow/LEVEL/` (`final.def`, `final.gds`, `final.v`, `final.spef`, `final.sdc`) |
 | `make abstract-bank` | the bank's LEF and its Liberty views at SS, TT and FF, each written in a session of its own, in `build/flow/bank/views/` |
