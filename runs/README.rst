@@ -1080,3 +1080,47 @@ is a sign-off run.
      -
      -
      - `top-signoff-12 <top-signoff-12.rst>`_
+   * - bank-signoff-17
+     - bank
+     - 818dcfe, clean checkout, ``make signoff``, layout equal to bank-signoff-16
+     - whole sign-off: SIGNOFF PASS
+     - +20.6
+     - 0
+     - +8.9
+     -
+     - 0
+     - 5,155
+     - `top-signoff-13 <top-signoff-13.rst>`_
+   * - top-signoff-13
+     - top
+     - 818dcfe, clean checkout, ``make signoff``, layout equal to top-signoff-12
+     - whole sign-off: SIGNOFF OPEN on the die-area goal alone
+     - +31.8
+     - 0
+     - +10.3
+     -
+     - 0
+     - 5,004
+     - `top-signoff-13 <top-signoff-13.rst>`_
+   * - top-ir-probe-08
+     - top
+     - 818dcfe, layout of top-signoff-13
+     - the probe: 1.186% on VDD_RT, 1.286% on VSS, 0.816% on VDD
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top-signoff-13 <top-signoff-13.rst>`_
+   * - handoff-07
+     - both
+     - 818dcfe, layouts of bank-signoff-17 and top-signoff-13
+     - ``make handoff handoff-check``: HANDOFF LOAD TEST PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top-signoff-13 <top-signoff-13.rst>`_

@@ -19,7 +19,8 @@ runs at commit ddff89f.
 ![The whole die from its GDS: the top's column at the west, the four bank stripes with their data macros, and the grid over them (layouts of commit 5588d75, top-signoff-12)](doc/die_layout.png)
 
 **The design is not signed off.** On the layouts of commit 5588d75 (record
-`runs/top-signoff-12.rst`):
+`runs/top-signoff-12.rst`), which `make signoff` built again unchanged from a clean checkout of
+commit 818dcfe (bank-signoff-17 and top-signoff-13, record `runs/top-signoff-13.rst`):
 
 - The bank is signed off: SIGNOFF PASS in func, iso and shift at SS, TT and FF (bank-signoff-16).
 - The top gives SIGNOFF OPEN (top-signoff-12): every check passes, and only the die-area goal
@@ -102,7 +103,8 @@ from. `make handoff-check` reads every view back once, each in a fresh session o
 the GDS, in KLayout, and fails on a mismatch. `make handoff-bad-input` shows it failing on an
 abstract that lacks a pin. Both passed on the views of commit 15e1246 in release 1.0
 (`runs/release-1.0.rst`), and `make handoff handoff-check` passed again on the layouts of commit
-5588d75 (run handoff-06, record `runs/top-signoff-12.rst`).
+5588d75, built from a clean checkout of commit 818dcfe (run handoff-07, record
+`runs/top-signoff-13.rst`).
 
 | View | File under `build/handoff/` | How it is made |
 |---|---|---|
