@@ -229,11 +229,13 @@ The slave follows APB3 and takes up a transfer on ``psel`` alone, so a
 transfer whose setup cycle fell into the release of ``presetn`` is still
 answered, with wait states. An access to ID completes in its first access
 cycle. An access to a core-domain register is carried over a four-phase
-crossing and completes at most 8 ``pclk`` cycles after the end of its setup
-cycle. The first cycles after an APB reset take longer (see First cycle
-after a reset). After it, the next core-domain access waits with ``pready`` low until
-the crossing's acknowledge has returned to 0, and completes at most 12
-``pclk`` cycles after the end of its setup cycle.
+crossing. With the crossing idle it completes at most 8 ``pclk`` cycles
+after the end of its setup cycle. The crossing is idle for every access
+whose setup cycle ends five or more ``pclk`` cycles after the previous
+core-domain access completed. An access whose setup cycle ends earlier waits
+with ``pready`` low until the crossing's acknowledge has returned to 0, and
+completes at most 12 ``pclk`` cycles after the end of its setup cycle. The
+first cycles after an APB reset take longer (see First cycle after a reset).
 
 Power handshake
 ---------------

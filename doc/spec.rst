@@ -1797,8 +1797,11 @@ there when it is switched off.
 
 A Python reference model follows this specification. The self-checking
 testbench of the top checks each return against it and the rules of Returns,
-on RTL and on the netlists. Its runs are these, and all twelve pass on the
-RTL with ``IN_FLIGHT`` at 32 and at 64. With the ECO of release 1.1 applied
+on RTL and on the netlists. In every run it holds each APB transfer to the
+length and outcome that *Cirebon-NFC ports and registers* gives for its case,
+counting access cycles from the ``pclk`` edge that ends the setup cycle. Its
+runs are these, and all twelve pass on the RTL with ``IN_FLIGHT`` at 32 and
+at 64. With the ECO of release 1.1 applied
 they pass again at both settings, on the RTL only.
 
 .. list-table::
@@ -1826,7 +1829,8 @@ they pass again at both settings, on the RTL only.
        through a core reset's release
    * - ``+test=apb_reset``
      - APB reset during a core-domain access, and an access in the first
-       cycle after
+       cycle after; reads of ID and SCRATCH with their setup cycle in each
+       of the first seven ``pclk`` cycles after an APB reset of four cycles
    * - ``+test=sleep``
      - power-down and power-up with traffic, a request accepted just before
        the sleep request is seen, credits counted at the L1

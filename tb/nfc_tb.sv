@@ -29,6 +29,12 @@ module nfc_tb;
   localparam int CUT_CTRL_WRITE = 2;
   localparam int VIEW_EDGES = 4;
   localparam int LONG_RESET_CYCLES = 40;
+  localparam int IDLE_ACCESS_CYCLES = 8;
+  localparam int FOLLOWING_ACCESS_CYCLES = 12;
+  localparam int APB_RESET_ACCESS_CYCLES = 9;
+  localparam int APB_RESET_SETUP_CYCLES = 5;
+  localparam int APB_RESET_WAIT_STATES = 5;
+  localparam int VIEW_FALL_EDGES = 2;
 
   // clocks, resets, power manager
   real  period_ns;
@@ -259,6 +265,25 @@ module nfc_tb;
   bit     stream_stop;
   int     stream_busy;
   logic [33:0] stimulus [0:4095];
+
+  // apb transfers
+  bit          transfer_open;
+  logic [11:0] transfer_address;
+  bit          transfer_write;
+  bit          transfer_core;
+  real         transfer_setup_end_ns;
+  int          transfer_cycles;
+  int          transfer_bound;
+  bit          transfer_refused;
+  bit          transfer_error_free;
+  string       transfer_case;
+  int          transfers_judged;
+  real         apb_release_ns = -1.0e9;
+  real         core_fall_ns = 0.0;
+  real         core_rise_ns = -1.0;
+  real         core_done_ns = -1.0e9;
+  int          case_count [string];
+  int          case_longest [string];
 
   function automatic logic [25:0] make_line(int bank, int set, int tag);
     logic [25:0] line;
@@ -554,6 +579,119 @@ module nfc_tb;
     if (presetn && monitor_on && !(psel && penable && !pwrite && pready === 1'b1 && pslverr === 1'b0) && prdata !== 32'd0)
       fail($sformatf("prdata %h outside the completing cycle of a read", prdata));
   end
+
+  // reset edges seen by the apb bounds
+  always @(posedge presetn)
+    apb_release_ns = $realtime;
+
+  always @(negedge rst_n)
+    core_fall_ns = $realtime;
+
+  always @(posedge rst_n)
+    core_rise_ns = $realtime;
+
+  // apb transfer bounds
+  // A transfer's access cycles are counted from the pclk edge that ends its setup cycle to the edge
+  // at which pready is seen, so an access that completes in its first access cycle has one.
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      transfer_open = 0;
+    end else if (transfer_open && psel && penable) begin
+      transfer_cycles++;
+      if (pready === 1'b1) begin
+        transfer_open = 0;
+        judge_transfer();
+      end
+    end else if (transfer_open && !psel) begin
+      transfer_open = 0;
+    end else if (!transfer_open && psel && !penable) begin
+      open_transfer();
+    end
+  end
+
+  // Setup cycle k after an APB reset is the one that ends at the k-th pclk edge after presetn
+  // rises. The slave's view shows a core reset from the second pclk edge after rst_n falls, so only
+  // a setup cycle that begins at that edge or later, and ends before the release, is held to it.
+  // An access whose setup cycle ends within four pclk cycles of the completion of a core-domain
+  // access follows it. Its wait for the acknowledge to return to 0 is at most 12 - 8 = 4 cycles
+  // even when its setup cycle begins at the completing edge, so from the fifth edge on the
+  // crossing is idle. A pclk edge at the same time as a reset edge is taken to come before it.
+  function automatic void open_transfer();
+    real now_ns;
+    int  apb_cycle;
+    bit  mapped;
+    bit  core_in_reset;
+
+    now_ns = $realtime;
+    mapped = paddr[1:0] == 2'b00 && paddr <= REG_ERRCOUNT;
+    apb_cycle = int'($floor((now_ns - apb_release_ns - 0.0005) / PCLK_NS)) + 1;
+    core_in_reset = core_fall_ns > core_rise_ns && now_ns - core_fall_ns > VIEW_FALL_EDGES * PCLK_NS + 0.0005;
+    transfer_open = 1;
+    transfer_address = paddr;
+    transfer_write = pwrite;
+    transfer_core = mapped && paddr != REG_ID;
+    transfer_setup_end_ns = now_ns;
+    transfer_cycles = 0;
+    transfer_refused = 0;
+    transfer_error_free = 0;
+
+    if (apb_cycle >= 1 && apb_cycle <= APB_RESET_SETUP_CYCLES) begin
+      if (transfer_core && !core_in_reset) begin
+        transfer_case = "core-domain access in the first five cycles after an APB reset";
+        transfer_bound = APB_RESET_ACCESS_CYCLES;
+      end else begin
+        transfer_case = "access answered at once, in the first five cycles after an APB reset";
+        transfer_bound = APB_RESET_WAIT_STATES + 1;
+        transfer_refused = paddr != REG_ID;
+        transfer_error_free = paddr == REG_ID;
+      end
+    end else if (paddr == REG_ID) begin
+      transfer_case = "ID access";
+      transfer_bound = 1;
+      transfer_error_free = 1;
+    end else if (!mapped) begin
+      transfer_case = "unmapped or unaligned access";
+      transfer_bound = 1;
+      transfer_refused = 1;
+    end else if (core_in_reset) begin
+      transfer_case = "core-domain access while the slave's view shows the core reset";
+      transfer_bound = 1;
+      transfer_refused = 1;
+    end else if (now_ns - core_done_ns < (FOLLOWING_ACCESS_CYCLES - IDLE_ACCESS_CYCLES + 1) * PCLK_NS - 0.0005) begin
+      transfer_case = "core-domain access following another";
+      transfer_bound = FOLLOWING_ACCESS_CYCLES;
+    end else begin
+      transfer_case = "core-domain access with the crossing idle";
+      transfer_bound = IDLE_ACCESS_CYCLES;
+    end
+  endfunction
+
+  function automatic void judge_transfer();
+    string kind;
+    string what;
+    if (transfer_write)
+      kind = "write";
+    else
+      kind = "read";
+    what = $sformatf("APB %s of %h with its setup cycle ending at %0.1f ns, %s", kind, transfer_address,
+                     transfer_setup_end_ns, transfer_case);
+    if (transfer_cycles > transfer_bound)
+      fail($sformatf("%s: %0d access cycles, bound %0d", what, transfer_cycles, transfer_bound));
+    if (transfer_refused && pslverr !== 1'b1)
+      fail($sformatf("%s: completed without pslverr", what));
+    if (transfer_error_free && pslverr !== 1'b0)
+      fail($sformatf("%s: completed with pslverr %b", what, pslverr));
+    if (transfer_core)
+      core_done_ns = $realtime;
+    if (!case_count.exists(transfer_case)) begin
+      case_count[transfer_case] = 0;
+      case_longest[transfer_case] = 0;
+    end
+    case_count[transfer_case]++;
+    if (transfer_cycles > case_longest[transfer_case])
+      case_longest[transfer_case] = transfer_cycles;
+    transfers_judged++;
+  endfunction
 
   // sample, check and plan the next cycle
   always @(posedge clk) begin
@@ -886,6 +1024,9 @@ module nfc_tb;
 
   task automatic apb_complete(input logic [11:0] address, output logic [31:0] rdata, output bit error,
                               output int length);
+    int judged;
+    bit ready;
+    judged = transfers_judged;
     @(negedge pclk);
     penable = 1'b1;
     length = 1;
@@ -893,7 +1034,8 @@ module nfc_tb;
       @(posedge pclk);
       length++;
     end while (pready !== 1'b1 && length < 400);
-    if (pready !== 1'b1)
+    ready = pready === 1'b1;
+    if (!ready)
       fail($sformatf("APB access to %h got no pready in 400 pclk cycles", address));
     if (pslverr !== 1'b0 && pslverr !== 1'b1)
       fail($sformatf("APB access to %h: pslverr is %b", address, pslverr));
@@ -905,13 +1047,15 @@ module nfc_tb;
     psel = 1'b0;
     penable = 1'b0;
     pwrite = 1'b0;
+    if (ready && transfers_judged != judged + 1)
+      fail($sformatf("APB access to %h: the transfer monitor judged %0d transfers", address, transfers_judged - judged));
   endtask
 
-  // apb access length limits
+  // apb access length limits, counted with the setup cycle
   function automatic int apb_limit(logic [11:0] address, bit expect_error);
     if (address == REG_ID || (expect_error && !rst_n && address >= REG_CTRL && address <= REG_ERRCOUNT && address[1:0] == 2'b00))
       return 2;
-    return 12;
+    return 13;
   endfunction
 
   task automatic apb_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] care,
@@ -1126,6 +1270,8 @@ module nfc_tb;
     check_counts(32'd0, "stray fill counts at the end of the run");
     $display("requests %0d, beats %0d, misses %0d, fills %0d, cycles %0d, beats apart from their pair %0d",
              accepted_total, beats_total, misses_total, fills_total, cycle, split_beats);
+    foreach (case_count[name])
+      $display("APB %s: %0d transfers, longest %0d access cycles", name, case_count[name], case_longest[name]);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -1551,6 +1697,7 @@ module nfc_tb;
     apb_complete(REG_SCRATCH, data, error, length);
     if (error || data !== 32'h2468_ACE0)
       fail($sformatf("first access after the APB reset: pslverr %0d, data %h, expected 2468ace0", error, data));
+    $display("SCRATCH read in the first cycle after an APB reset: %0d access cycles", length - 1);
     apb_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0, "ID after the APB reset");
 
     // apb reset during a core access
@@ -1588,9 +1735,97 @@ module nfc_tb;
     apb_complete(REG_ID, data, error, length);
     if (error || data !== ID_VALUE)
       fail($sformatf("ID read after the APB reset: pslverr %0d, data %h", error, data));
+    $display("ID read in the first cycle after an APB reset: %0d access cycles", length - 1);
+
+    // transfers with no idle cycle between them
+    repeat (10) @(negedge pclk);
+    apb_back_to_back();
+
+    // reads against the end of an apb reset
+    apb_write(REG_SCRATCH, 32'h7B3D_91C5, 1'b0, "scratch ahead of the APB reset sweeps");
+    apb_reset_sweep(REG_ID, ID_VALUE);
+    apb_reset_sweep(REG_SCRATCH, 32'h7B3D_91C5);
     idle_cycles(300);
     stop_streams();
     drain(10000, "traffic after the APB reset");
+  endtask
+
+  // Each setup cycle begins at the edge that completes the transfer before it, so every core-domain
+  // access after the first finds the acknowledge of the one before still high and must wait for it.
+  task automatic apb_back_to_back();
+    logic [11:0] address [9];
+    bit          write [9];
+    logic [31:0] value [9];
+    logic [31:0] expected;
+    bit          error;
+    int          length;
+
+    address = '{REG_SCRATCH, REG_SCRATCH, REG_SCRATCH, REG_ID, REG_SCRATCH, REG_SCRATCH, REG_SCRATCH, REG_SCRATCH, REG_STATUS};
+    write = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0};
+    value = '{32'h1357_9BDF, 32'd0, 32'h0246_8ACE, 32'd0, 32'd0, 32'h5A5A_A5A5, 32'hC3C3_3C3C, 32'd0, 32'd0};
+    expected = 32'd0;
+    @(negedge pclk);
+    for (int i = 0; i < 9; i++) begin
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = write[i];
+      paddr = address[i];
+      pwdata = value[i];
+      @(negedge pclk);
+      penable = 1'b1;
+      length = 0;
+      do begin
+        @(posedge pclk);
+        length++;
+      end while (pready !== 1'b1 && length < 400);
+      error = pslverr === 1'b1;
+      if (pready !== 1'b1)
+        fail($sformatf("back-to-back transfer %0d to %h got no pready in 400 pclk cycles", i, address[i]));
+      else if (error)
+        fail($sformatf("back-to-back transfer %0d to %h ended with pslverr", i, address[i]));
+      else if (write[i] && address[i] == REG_SCRATCH)
+        expected = value[i];
+      else if (address[i] == REG_SCRATCH && prdata !== expected)
+        fail($sformatf("back-to-back read %0d of SCRATCH gave %h, expected %h", i, prdata, expected));
+      else if (address[i] == REG_ID && prdata !== ID_VALUE)
+        fail($sformatf("back-to-back read %0d of ID gave %h", i, prdata));
+      else if (address[i] == REG_STATUS && (prdata & 32'h0000_0730) !== 32'h0000_0310)
+        fail($sformatf("back-to-back read %0d of STATUS gave %h, expected the ON state", i, prdata));
+      @(negedge pclk);
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
+  // Each APB reset spans four rising pclk edges and ends on a falling one, and the read has its
+  // setup cycle end at the k-th rising edge after that.
+  task automatic apb_reset_sweep(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    bit error;
+    int length;
+    string lengths;
+
+    lengths = "";
+    for (int k = 1; k <= APB_RESET_SETUP_CYCLES + 2; k++) begin
+      @(posedge pclk);
+      #2.1;
+      presetn = 1'b0;
+      repeat (5) @(negedge pclk);
+      presetn = 1'b1;
+      repeat (k - 1) @(negedge pclk);
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = 1'b0;
+      paddr = address;
+      apb_complete(address, data, error, length);
+      if (error || data !== expected)
+        fail($sformatf("read of %h in setup cycle %0d after an APB reset: pslverr %0d, data %h, expected %h", address, k,
+                       error, data, expected));
+      lengths = {lengths, $sformatf(" %0d", length - 1)};
+    end
+    $display("reads of %h in setup cycles 1 to %0d after an APB reset took%s access cycles", address,
+             APB_RESET_SETUP_CYCLES + 2, lengths);
   endtask
 
   task automatic core_reset_begin();
@@ -1887,6 +2122,7 @@ module nfc_tb;
     bit ready;
     bit error;
     int length;
+    int judged;
     string what;
 
     @(negedge clk);
@@ -1918,6 +2154,7 @@ module nfc_tb;
           after_release = (setup_begin - release_time) / PCLK_NS;
           penable = 1'b1;
           length = 1;
+          judged = transfers_judged;
           do begin
             @(posedge pclk);
             length++;
@@ -1927,6 +2164,8 @@ module nfc_tb;
           data = prdata;
           @(negedge pclk);
           penable = 1'b0;
+          if (ready && transfers_judged != judged + 1)
+            fail($sformatf("release train: the transfer monitor judged %0d transfers", transfers_judged - judged));
 
           what = $sformatf("SCRATCH %s with its setup cycle %0.2f pclk cycles after a core reset release %0.2f ns after an edge",
                            pwrite ? "write" : "read", after_release, position_ns);
