@@ -1124,3 +1124,14 @@ is a sign-off run.
      -
      -
      - `top-signoff-13 <top-signoff-13.rst>`_
+   * - bench-04
+     - both
+     - 928af63, testbench with the APB transfer monitor; layouts of top-signoff-13
+     - bench, coverage and mutants of both levels: PASS; bench at IN_FLIGHT 64: 16 of 16
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench-04 <bench-04.rst>`_

@@ -33,8 +33,9 @@ both levels. Power and static IR drop are estimates, because they rest on the co
 power and the typical-only SRAM views. Sign-off's drop analysis takes each bank as an ideal
 conductor between its supply pins, so its top figures on VDD_RT and VSS lie well below the hand
 estimate. This is listed as a `tool:` row, and the probe `make probe-ir-pieces`, which draws each
-bank's current at every piece of its pins, stands in. The testbench's known weaknesses and one bank
-mutant that no test can catch are listed there too.
+bank's current at every piece of its pins, stands in. The testbench's known weaknesses, one bank
+mutant that no test can catch and one top mutant that no run at the signed-off clocks can catch
+are listed there too.
 
 ## Targets
 
@@ -47,7 +48,7 @@ Each figure names the run that measured it and the commit it was built from. Rec
 | Beats per return port per cycle, sustained | at least 1.0 | 1.000 | as above |
 | Hit latency, uncontended | at most 9 cycles | 9 | as above |
 | Peak window: fill beats per bank and cycle | one a cycle (fills each cycle) | 0.500 lines (one beat) a cycle, with one data read a cycle, for an L1 that takes each bank's port to be the one seen four line slots before and, where it can, sends a line of a way that the bank cannot read while the line is written (*Cirebon-NFC design specification*, Sustained throughput) | as above |
-| Bench at `IN_FLIGHT` 64 | every run passes | 16 of 16 on RTL | bench-03, 5d6f03a |
+| Bench at `IN_FLIGHT` 64 | every run passes | 16 of 16 on RTL | bench-04, 928af63 |
 | APB access cut by a core reset | ends with `pslverr` and takes no effect, or completes with the data of before the reset | 252 cut SCRATCH writes, 84 STATUS reads, 42 CTRL writes, 255 double-reset trials and 20 trains pass; the RTL before the repair gave 87 late writes in 252 trials | bench `test=core_reset` in top-signoff-12, 5588d75 |
 | Bank cells (estimate) | about 22,000 | 31,741 at `IN_FLIGHT` 32 (over) | bank-signoff-16, 5588d75 |
 | Top cells (estimate) | about 17,000 | 28,000 at the start of placement (over) | top-signoff-12, `make check-utilization`, 5588d75 |
